@@ -1,0 +1,34 @@
+# Full-length testbench cases
+
+The four full-length cases of `tests/cases/top/release/` were run in Verilator on the top-level
+testbench built from the RTL of commit 018b1ce (`tb/top/run_cases.py --timeout 7200`, two cases side
+by side). Line coverage was not measured in these runs.
+
+## Results
+
+| Case | First run | Cause | After the case fix |
+|---|---|---|---|
+| line_rate_64_long | pass (103 s) | | |
+| line_rate_65_long | pass (101 s) | | |
+| mixed_long | failed: beam 6 not backlogged at the start of the rate window | With sizes from 64 to 2,047 bytes spread over 64 terminals, beam 6 had received 14 packets and sent all 14 when the window opened 1 ms after traffic start, so the case could not measure its rate. | pass (176 s), every beam within 0.55% of 120 Mb/s |
+| fill_store | failed: 3,489 packets not delivered, credit count 2 toggles short | The drain of 110 ms is shorter than the queue needs. 47,790 admitted packets of 64 bytes leave at the modulator's 200 Mb/s in 122 ms, so the case ended with 4,481 packets still queued and toggles still in flight. | pass (1,632 s) |
+
+The cases were changed as follows. mixed_long runs traffic for 4 ms instead of 3 ms, opens its rate
+window at 1.5 ms instead of 1 ms, closes it at 4 ms and drains for 5 ms. A first try with the longer
+traffic and the old 3 ms drain failed again with 20 packets still queued on beams 1 and 3 at the end,
+which is why the drain grew too. fill_store drains for 130 ms.
+
+## Figures
+
+```
+[ 12485.880 us] beam 1 rate 120.825 Mb/s over 25 packets, programmed 120.000 Mb/s, error +0.687%   (mixed_long, first run)
+[ 13485.880 us] beam 0 rate 119.363 Mb/s over 38 packets, programmed 120.000 Mb/s, error -0.531%   (mixed_long, 4 ms)
+[126542.040 us] sent 48438 good, 0 bad CRC, 0 cut, 0 unmapped; delivered 43245; decisions checked 43309   (fill_store, 110 ms drain)
+```
+
+In fill_store 648 of the 48,438 packets were refused at admission once the store was full, as the case
+expects after its excuse point.
+
+## Not run
+
+The release set was not run on any later RTL, and line coverage of these cases was not measured.

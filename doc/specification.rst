@@ -629,9 +629,9 @@ FIFO room
 
 Each beam's framer FIFO holds 512 words of 64 data bits. A dequeue also needs
 room for the whole packet. A packet of L bytes fills ceil(L/8) words for every
-L from 64 to 2,047, so at most 256 words (for 2,041 to 2,047 bytes), and the
-framer's descriptor of the packet holds the index of its last word (0 to 255)
-and the bytes in that word. The engine decides only if ceil(length/8) words
+L from 64 to 2,047, so at most 256 words (for 2,041 to 2,047 bytes). The
+framer's descriptor of the packet holds L div 8 (8 to 255), L mod 8 and the
+drop flag, the first two side by side so that together they are the length. The engine decides only if ceil(length/8) words
 are free, and it reserves them with the decision. The framer returns the words
 it has consumed as a 16-bit Gray-coded running count on tx_clk, which the
 engine synchronizes.

@@ -55,3 +55,7 @@ The time-out starts from a load job a few cycles after the first failed
 charge of a packet, runs while the packet waits for credit and is cleared
 when the packet starts. Time-out active is also ORed over the beams into the
 host's credit time-out alarm, and FIFO overflow into its FIFO overflow alarm.
+FIFO overflow is set by a FIFO write that finds exactly 512 words unread, as
+counted against the framer's synchronized consumed count, so the first
+overflowing write is always caught. If you clear the bit while the FIFO is
+still past 512 words, it is set again only when a write meets 512 once more.

@@ -33,8 +33,7 @@ module beam_credit_copy
   always_comb begin
     next              = voted;
     next.credit_level = sampled;
-    if (sampled != voted.credit_level)
-      next.toggles = voted.toggles + 1'b1;
+    next.toggles      = voted.toggles + CREDIT_WIDTH'(sampled != voted.credit_level);
   end
 
   // clear by configuration only, taking the line level as it is

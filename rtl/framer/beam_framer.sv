@@ -49,12 +49,15 @@ module beam_framer
   logic [COUNT_WIDTH-1:0]         completed_gray_a, completed_gray_b, completed_gray_c;
   logic                           go_flag_a, go_flag_b, go_flag_c, toggle_flag_a, toggle_flag_b, toggle_flag_c;
   adder_control_t                 control_decoded, control_a, control_b, control_c;
-  logic [LENGTH_WIDTH-1:0]        length_read_a, length_read_b, length_read_c, length_a, length_b, length_c;
   logic [3:0]                     request_entry;
+  logic [3:0]                     counter_entry;
+  logic [DESCRIPTOR_ADDR_WIDTH:0] completed_low_gray;
   logic                           counter_write;
 
   logic                           request_write;
   logic [3:0]                     request_register;
+  logic [3:0]                     request_job;
+  logic                           request_high;
   logic [TIMEOUT_WIDTH-1:0]       request_data;
 
   logic [COUNTER_WIDTH-1:0]       counter_value;
@@ -64,31 +67,36 @@ module beam_framer
   descriptor_t                    descriptor;
   logic                           frame_error_event;
 
+  // decode the host address once for all copies
+  logic host_selected;
+
+  assign host_selected = framer_selected(host_request, BEAM_WIDTH'(BEAM));
+
   /* verilator lint_off PINCONNECTEMPTY */
 
   // write side copies
   if (1) begin : write_control
-    beam_framer_core_copy #(.BEAM(BEAM)) copy_a (
+    beam_framer_core_copy copy_a (
       .clk(core_clk), .reset(core_reset),
       .state_a(core_state_a), .state_b(core_state_b), .state_c(core_state_c), .state(core_state_a),
       .voted_state(core_voted_full),
       .descriptor_gray(descriptor_gray_a), .descriptor(descriptor_field_a), .respond(respond_a),
       .acknowledge_toggle(tx_state_a.acknowledge_toggle), .request_write(request_write),
-      .beam_word_valid(beam_word_valid), .beam_word(beam_word), .host_request(host_request));
-    beam_framer_core_copy #(.BEAM(BEAM)) copy_b (
+      .host_selected(host_selected), .beam_word_valid(beam_word_valid), .beam_word(beam_word));
+    beam_framer_core_copy copy_b (
       .clk(core_clk), .reset(core_reset),
       .state_a(core_state_a), .state_b(core_state_b), .state_c(core_state_c), .state(core_state_b),
       .voted_state(),
       .descriptor_gray(descriptor_gray_b), .descriptor(descriptor_field_b), .respond(respond_b),
       .acknowledge_toggle(tx_state_b.acknowledge_toggle), .request_write(request_write),
-      .beam_word_valid(beam_word_valid), .beam_word(beam_word), .host_request(host_request));
-    beam_framer_core_copy #(.BEAM(BEAM)) copy_c (
+      .host_selected(host_selected), .beam_word_valid(beam_word_valid), .beam_word(beam_word));
+    beam_framer_core_copy copy_c (
       .clk(core_clk), .reset(core_reset),
       .state_a(core_state_a), .state_b(core_state_b), .state_c(core_state_c), .state(core_state_c),
       .voted_state(),
       .descriptor_gray(descriptor_gray_c), .descriptor(descriptor_field_c), .respond(respond_c),
       .acknowledge_toggle(tx_state_c.acknowledge_toggle), .request_write(request_write),
-      .beam_word_valid(beam_word_valid), .beam_word(beam_word), .host_request(host_request));
+      .host_selected(host_selected), .beam_word_valid(beam_word_valid), .beam_word(beam_word));
   end
 
   // credit counter copies
@@ -115,42 +123,45 @@ module beam_framer
       .voted_state(tx_voted_full),
       .descriptor_gray(descriptor_gray_a), .request_toggle(core_state_a.request_toggle),
       .credit_gray(credit_gray_a), .credit_synced(credit_synced_a),
-      .request_write(request_write), .request_register(request_register),
-      .request_entry(request_entry), .counter_write(counter_write), .counter_value(counter_value), .sum(sum), .sum_gray(sum_gray),
+      .request_job(request_job), .request_high(request_high),
+      .counter_entry(counter_entry), .counter_write(counter_write), .sum(sum), .sum_gray(sum_gray),
+      .completed_low_gray(completed_low_gray),
       .toggle_new(toggle_new), .charge_go(charge_go), .sent_carry(sent_carry),
       .descriptor(descriptor), .frame_error_event(frame_error_event),
       .word(word_a), .difference(difference_a),
       .consumed_gray(consumed_gray_a), .completed_gray(completed_gray_a),
       .go_flag(go_flag_a), .toggle_flag(toggle_flag_a),
-      .control_next(control_decoded), .length_next(length_read_a), .control(control_a), .length(length_a));
+      .control_next(control_decoded), .control(control_a));
     beam_framer_tx_copy copy_b (
       .clk(tx_clk), .reset_por(tx_reset_por), .reset_flush(tx_reset_flush), .reset_abort(tx_reset),
       .state_a(tx_state_a), .state_b(tx_state_b), .state_c(tx_state_c), .state(tx_state_b),
       .voted_state(),
       .descriptor_gray(descriptor_gray_b), .request_toggle(core_state_b.request_toggle),
       .credit_gray(credit_gray_b), .credit_synced(credit_synced_b),
-      .request_write(request_write), .request_register(request_register),
-      .request_entry(request_entry), .counter_write(counter_write), .counter_value(counter_value), .sum(sum), .sum_gray(sum_gray),
+      .request_job(request_job), .request_high(request_high),
+      .counter_entry(counter_entry), .counter_write(counter_write), .sum(sum), .sum_gray(sum_gray),
+      .completed_low_gray(completed_low_gray),
       .toggle_new(toggle_new), .charge_go(charge_go), .sent_carry(sent_carry),
       .descriptor(descriptor), .frame_error_event(frame_error_event),
       .word(word_b), .difference(difference_b),
       .consumed_gray(consumed_gray_b), .completed_gray(completed_gray_b),
       .go_flag(go_flag_b), .toggle_flag(toggle_flag_b),
-      .control_next(control_decoded), .length_next(length_read_b), .control(control_b), .length(length_b));
+      .control_next(control_decoded), .control(control_b));
     beam_framer_tx_copy copy_c (
       .clk(tx_clk), .reset_por(tx_reset_por), .reset_flush(tx_reset_flush), .reset_abort(tx_reset),
       .state_a(tx_state_a), .state_b(tx_state_b), .state_c(tx_state_c), .state(tx_state_c),
       .voted_state(),
       .descriptor_gray(descriptor_gray_c), .request_toggle(core_state_c.request_toggle),
       .credit_gray(credit_gray_c), .credit_synced(credit_synced_c),
-      .request_write(request_write), .request_register(request_register),
-      .request_entry(request_entry), .counter_write(counter_write), .counter_value(counter_value), .sum(sum), .sum_gray(sum_gray),
+      .request_job(request_job), .request_high(request_high),
+      .counter_entry(counter_entry), .counter_write(counter_write), .sum(sum), .sum_gray(sum_gray),
+      .completed_low_gray(completed_low_gray),
       .toggle_new(toggle_new), .charge_go(charge_go), .sent_carry(sent_carry),
       .descriptor(descriptor), .frame_error_event(frame_error_event),
       .word(word_c), .difference(difference_c),
       .consumed_gray(consumed_gray_c), .completed_gray(completed_gray_c),
       .go_flag(go_flag_c), .toggle_flag(toggle_flag_c),
-      .control_next(control_decoded), .length_next(length_read_c), .control(control_c), .length(length_c));
+      .control_next(control_decoded), .control(control_c));
   end
 
   /* verilator lint_on PINCONNECTEMPTY */
@@ -171,13 +182,20 @@ module beam_framer
   assign tx_voted   = tx_view(tx_voted_full);
 
   // hold the host access for the link side, narrowed to the register map
+  logic register_known;
+
+  assign register_known = host_request.address[7:4] == 4'd0 &&
+                          host_request.address[3:0] <= REGISTER_WORDS_CONSUMED[3:0];
+
   always_ff @(posedge core_clk)
-    if (!core_voted.request_pending && framer_selected(host_request, BEAM_WIDTH'(BEAM))) begin
+    if (!core_voted.request_pending && host_selected) begin
       request_write    <= host_request.write;
-      request_register <= (host_request.address[7:4] == 4'd0 &&
-                           host_request.address[3:0] <= REGISTER_WORDS_CONSUMED[3:0]) ?
-                          host_request.address[3:0] : REGISTER_NONE[3:0];
-      request_entry    <= register_entry(host_request.address[3:0]);
+      request_register <= register_known ? host_request.address[3:0] : REGISTER_NONE[3:0];
+      request_job      <= !host_request.write ? JOB_READ :
+                          host_request.address[7:0] == REGISTER_INITIAL_CREDITS ? JOB_INITIAL :
+                          host_request.address[7:0] == REGISTER_CREDIT_TIMEOUT ? JOB_TIMEOUT_WRITE : JOB_READ;
+      request_high     <= !host_request.write && host_request.address[7:0] == REGISTER_PACKETS_SENT;
+      request_entry    <= register_entry(register_known ? host_request.address[3:0] : REGISTER_NONE[3:0]);
       request_data     <= host_request.write_data[TIMEOUT_WIDTH-1:0];
     end
 
@@ -260,14 +278,13 @@ module beam_framer
   tmr_vote #(.WIDTH(CREDIT_WIDTH)) toggles_vote (
     .a(credit_synced_a), .b(credit_synced_b), .c(credit_synced_c), .voted(toggles_gray));
 
-  // Each copy takes the length of its own field straight from the block RAM
-  // into a register, so that it is ready in the add step of the charge, two
-  // cycles after the read. The registers are voted where they are used.
-  assign length_read_a = descriptor_length(descriptor_fields[0 +: DESCRIPTOR_WIDTH]);
-  assign length_read_b = descriptor_length(descriptor_fields[DESCRIPTOR_WIDTH +: DESCRIPTOR_WIDTH]);
-  assign length_read_c = descriptor_length(descriptor_fields[2*DESCRIPTOR_WIDTH +: DESCRIPTOR_WIDTH]);
+  // address the three counter store copies from the voted state
+  assign counter_entry = stage_entry(tx_voted_full.job, tx_voted_full.stage, tx_voted_full.retire, request_entry,
+                                     tx_voted_full.walk);
 
-  tmr_vote #(.WIDTH(LENGTH_WIDTH)) length_vote (.a(length_a), .b(length_b), .c(length_c), .voted(length));
+  // The length comes from the voted descriptor, which holds still from the
+  // poll to the end of the frame.
+  assign length = {descriptor.whole_words, descriptor.last_bytes};
 
   // Decode the adder controls a cycle ahead into a register in each copy. They
   // are used in the add and write steps only, so the lag does not matter. The
@@ -308,6 +325,9 @@ module beam_framer
   assign {sent_carry, sum} = {1'b0, counter_value} + {1'b0, addend} + (COUNTER_WIDTH+1)'(carry_in);
   assign sum_gray          = to_gray(sum[COUNT_WIDTH-1:0]);
   assign toggle_new        = to_gray(counter_value[COUNT_WIDTH-1:0]) != toggles_gray;
+
+  // give the poll the completed count in Gray code
+  assign completed_low_gray = counter_value[DESCRIPTOR_ADDR_WIDTH:0] ^ (counter_value[DESCRIPTOR_ADDR_WIDTH:0] >> 1);
 
   // The charge goes ahead when the 22-bit balance is not negative and at least
   // the length, which is the carry into bit 22 of the subtraction.
@@ -374,14 +394,8 @@ module beam_framer
     else
       crc <= '1;
 
-    tx_nibble <= '0;
-    if (sending)
-      case (tx_voted.phase)
-        PHASE_HEADER:  tx_nibble <= header_nibble;
-        PHASE_PAYLOAD: tx_nibble <= shift[3:0];
-        PHASE_CHECK:   tx_nibble <= ~crc[3:0];
-        default: ;
-      endcase
+    // send the check input, and the check sequence inverted
+    tx_nibble <= (sending && (header || payload || check)) ? crc_input ^ {4{check}} : 4'd0;
   end
 
   // Check the word flags against the descriptor. The result is registered
@@ -427,26 +441,27 @@ module beam_framer
 
   // watch for writes past the reserved room
   logic [COUNT_WIDTH-1:0]   consumed_at_core;
-  logic [FIFO_ADDR_WIDTH:0] consumed_binary;
-  logic [FIFO_ADDR_WIDTH:0] level;
+  logic [FIFO_ADDR_WIDTH:0] full_gray;
+  logic                     full;
   logic                     overflow_seen;
 
   sync_bits #(.WIDTH(COUNT_WIDTH)) consumed_sync (
     .clk(core_clk), .async_in(words_consumed_gray), .sync_out(consumed_at_core));
 
-  // convert a cycle late, which only makes the check more cautious
-  always_ff @(posedge core_clk)
-    for (int i = 0; i <= FIFO_ADDR_WIDTH; i++)
-      consumed_binary[i] <= ^(consumed_at_core >> i);
-
-  assign level = core_voted.write_count - consumed_binary;
+  // Compare the write count with the consumed count plus 512 in Gray code,
+  // where adding 512 flips the two top bits, so no binary conversion is
+  // needed. The count rises by one word at a time, so the first write past
+  // the room always meets a full FIFO.
+  assign full_gray = {^consumed_at_core[COUNT_WIDTH-1:FIFO_ADDR_WIDTH], consumed_at_core[FIFO_ADDR_WIDTH-1:0]} ^
+                     (FIFO_ADDR_WIDTH + 1)'(3 << (FIFO_ADDR_WIDTH - 1));
+  assign full      = full_gray == (core_voted.write_count ^ (core_voted.write_count >> 1));
 
   always_ff @(posedge core_clk) begin
     if (core_reset)
       overflow_seen <= 1'b0;
-    else if (beam_word_valid && level[FIFO_ADDR_WIDTH])
+    else if (beam_word_valid && full)
       overflow_seen <= 1'b1;
-    else if (!core_voted.request_pending && framer_selected(host_request, BEAM_WIDTH'(BEAM)) &&
+    else if (!core_voted.request_pending && host_selected &&
              host_request.write && host_request.address[7:0] == REGISTER_STATUS &&
              host_request.write_data[STATUS_OVERFLOW])
       overflow_seen <= 1'b0;

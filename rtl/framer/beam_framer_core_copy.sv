@@ -4,9 +4,7 @@
 module beam_framer_core_copy
   import hqos_pkg::*;
   import framer_pkg::*;
-#(
-  parameter int BEAM = 0
-) (
+(
   input  logic                           clk,
   input  logic                           reset,
 
@@ -23,16 +21,17 @@ module beam_framer_core_copy
   input  logic                           acknowledge_toggle,
 
   input  logic                           request_write,
+  input  logic                           host_selected,
   input  logic                           beam_word_valid,
   /* verilator lint_off UNUSEDSIGNAL */
-  input  beam_word_t                     beam_word,
-  input  host_request_t                  host_request
+  input  beam_word_t                     beam_word
   /* verilator lint_on UNUSEDSIGNAL */
 );
   core_state_t voted;
   core_state_t next;
   logic        acknowledge;
   logic [7:0]  packet_words;
+  logic [7:0]  packet_next;
 
   sync_bits #(.WIDTH(1)) acknowledge_sync (
     .clk(clk), .async_in(acknowledge_toggle), .sync_out(acknowledge));
@@ -42,27 +41,27 @@ module beam_framer_core_copy
 
   assign voted_state = voted;
 
-  // The word count of the open packet is rebuilt at every start word, so it is
-  // kept out of the vote. A bad count reaches only this copy's descriptor field.
-  always_ff @(posedge clk)
-    if (reset)
-      packet_words <= '0;
-    else if (beam_word_valid)
-      packet_words <= beam_word.finish ? 8'd0 : beam_word.start ? 8'd1 : packet_words + 1'b1;
+  // The index of the last word written is rebuilt at every start word, so it
+  // is kept out of the vote. A bad index reaches only this copy's descriptor
+  // field. At the finish word the same adder gives the whole words of the
+  // packet, one more than the index when the last word is full. A packet has
+  // at least 8 words, so its finish word is never its start word.
+  assign packet_next = packet_words + ((beam_word.finish && beam_word.last_bytes == 3'd0) ? 8'd2 : 8'd1);
 
-  assign descriptor.drop       = beam_word.drop;
-  assign descriptor.last_word  = beam_word.start ? 8'd0 : packet_words;
-  assign descriptor.last_bytes = beam_word.last_bytes;
+  always_ff @(posedge clk)
+    if (beam_word_valid)
+      packet_words <= beam_word.start ? 8'd0 : packet_next;
+
+  assign descriptor.drop        = beam_word.drop;
+  assign descriptor.whole_words = packet_next;
+  assign descriptor.last_bytes  = beam_word.last_bytes;
 
   always_comb begin
     next = voted;
 
     // count words and close packets
-    if (beam_word_valid) begin
-      next.write_count = voted.write_count + 1'b1;
-      if (beam_word.finish)
-        next.descriptor_count = voted.descriptor_count + 1'b1;
-    end
+    next.write_count      = voted.write_count + (FIFO_ADDR_WIDTH + 1)'(beam_word_valid);
+    next.descriptor_count = voted.descriptor_count + (DESCRIPTOR_ADDR_WIDTH + 1)'(beam_word_valid && beam_word.finish);
 
     // finish the pending host access
     if (voted.request_pending && acknowledge != voted.acknowledge_level) begin
@@ -71,7 +70,7 @@ module beam_framer_core_copy
     end
 
     // take a new host access
-    if (!voted.request_pending && framer_selected(host_request, BEAM_WIDTH'(BEAM))) begin
+    if (!voted.request_pending && host_selected) begin
       next.request_pending = 1'b1;
       next.request_toggle  = !voted.request_toggle;
     end

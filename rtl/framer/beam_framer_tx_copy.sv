@@ -22,19 +22,19 @@ module beam_framer_tx_copy
   input  logic [CREDIT_WIDTH-1:0]        credit_gray,
   output logic [CREDIT_WIDTH-1:0]        credit_synced,
 
-  // host access held by the core side
-  input  logic                           request_write,
-  input  logic [3:0]                     request_register,
+  // host access held by the core side, with its job decoded there
+  input  logic [3:0]                     request_job,
+  input  logic                           request_high,
 
   // counter store copy, written from the shared arithmetic on voted values
-  input  logic [3:0]                     request_entry,
+  input  logic [3:0]                     counter_entry,
   input  logic                           counter_write,
   /* verilator lint_off UNUSEDSIGNAL */
-  input  logic [COUNTER_WIDTH-1:0]       counter_value,
   input  logic [COUNTER_WIDTH-1:0]       sum,
   input  descriptor_t                    descriptor,
   /* verilator lint_on UNUSEDSIGNAL */
   input  logic [COUNT_WIDTH-1:0]         sum_gray,
+  input  logic [DESCRIPTOR_ADDR_WIDTH:0] completed_low_gray,
   input  logic                           toggle_new,
   input  logic                           charge_go,
   input  logic                           sent_carry,
@@ -48,11 +48,9 @@ module beam_framer_tx_copy
   output logic                           go_flag,
   output logic                           toggle_flag,
 
-  // registers of values decoded once outside, kept here so that they stay three
+  // adder controls decoded once outside, kept here so that they stay three
   input  adder_control_t                 control_next,
-  input  logic [LENGTH_WIDTH-1:0]        length_next,
-  output adder_control_t                 control,
-  output logic [LENGTH_WIDTH-1:0]        length
+  output adder_control_t                 control
 );
   tx_state_t                      voted;
   tx_state_t                      next;
@@ -60,10 +58,8 @@ module beam_framer_tx_copy
   tx_state_t                      state_loaded;
   logic [7:0]                     words_next;
   logic                           carry_flag, ready_flag;
-  logic [COUNT_WIDTH-1:0]         sum_held;
   logic                           write_step;
   logic [DESCRIPTOR_ADDR_WIDTH:0] descriptor_synced;
-  logic [DESCRIPTOR_ADDR_WIDTH:0] completed_low_gray;
   logic                           request_synced;
   logic                           finished;
   logic                           charge_taken;
@@ -83,12 +79,6 @@ module beam_framer_tx_copy
 
   assign voted_state = voted;
 
-  // compare the completed count with the written count in Gray code
-  logic [DESCRIPTOR_ADDR_WIDTH:0] completed_low;
-
-  assign completed_low = counter_value[DESCRIPTOR_ADDR_WIDTH:0];
-  assign completed_low_gray = completed_low ^ (completed_low >> 1);
-
   assign idle         = voted.phase == PHASE_IDLE;
   assign finished     = voted.job == JOB_NONE || voted.step == STEP_WRITE;
   assign charge_taken = !reset_abort && idle && !descriptor.drop && go_flag;
@@ -98,8 +88,7 @@ module beam_framer_tx_copy
 
     // Step the link one nibble. Header and check run from nibble 8 to 15, so
     // every payload word starts at nibble 0.
-    if (!idle && voted.phase != PHASE_SKIP)
-      next.nibble = voted.nibble + 1'b1;
+    next.nibble = voted.nibble + 4'(!idle && voted.phase != PHASE_SKIP);
 
     case (voted.phase)
       PHASE_HEADER:
@@ -210,7 +199,7 @@ module beam_framer_tx_copy
           end
 
           JOB_READ:
-            if (voted.stage == 2'd1 || request_write || request_register != REGISTER_PACKETS_SENT[3:0]) begin
+            if (voted.stage == 2'd1 || !request_high) begin
               next.job                = JOB_NONE;
               next.acknowledge_toggle = !voted.acknowledge_toggle;
             end
@@ -274,12 +263,7 @@ module beam_framer_tx_copy
           end
         end else if (voted.host_request) begin
           next.host_request = 1'b0;
-          if (request_write && request_register == REGISTER_INITIAL_CREDITS[3:0])
-            next.job = JOB_INITIAL;
-          else if (request_write && request_register == REGISTER_CREDIT_TIMEOUT[3:0])
-            next.job = JOB_TIMEOUT_WRITE;
-          else
-            next.job = JOB_READ;
+          next.job          = request_job;
         end else if (voted.retire != RETIRE_NONE && voted.job != JOB_RETIRE) begin
           next.job = JOB_RETIRE;
         end else if (voted.error_request) begin
@@ -307,7 +291,8 @@ module beam_framer_tx_copy
       next.background = 2'b11;
   end
 
-  // count payload words down, or load them at the start of a packet
+  // Count payload words down, or load the index of the last word at the start
+  // of a packet, which is one less than the whole words when that word is full.
   logic load_words, count_down;
 
   assign load_words = voted.step == STEP_WRITE && voted.job == JOB_START && voted.stage == 2'd1 &&
@@ -316,7 +301,8 @@ module beam_framer_tx_copy
                       (voted.step == STEP_WRITE && voted.job == JOB_WORD && voted.phase == PHASE_SKIP);
 
   always_comb
-    words_next = load_words ? descriptor.last_word : count_down ? voted.words_left - 1'b1 : voted.words_left;
+    words_next = (load_words ? descriptor.whole_words : voted.words_left) -
+                 8'(load_words ? descriptor.last_bytes == 3'd0 : count_down);
 
   // A flush restarts the link and the requests but lets a credit, host or
   // refund job in the counter store finish, so no balance update is lost half
@@ -369,18 +355,12 @@ module beam_framer_tx_copy
   always_ff @(posedge clk)
     state <= state_loaded;
 
-  always_ff @(posedge clk) begin
+  always_ff @(posedge clk)
     control <= control_next;
-    length  <= length_next;
-  end
 
-  // Keep this copy of the counter store, addressed from this copy's own vote
-  // so that the address stays local to the copy.
+  // keep this copy of the counter store, addressed from the voted state
   (* ram_style = "distributed" *) logic [COUNTER_WIDTH-1:0] counters [1 << COUNTER_ADDR_WIDTH];
   logic [COUNTER_WIDTH-1:0] counter_word;
-  logic [3:0]               counter_entry;
-
-  assign counter_entry = stage_entry(voted.job, voted.stage, voted.retire, request_entry, voted.walk);
 
   always_ff @(posedge clk)
     if (counter_write)
@@ -389,10 +369,8 @@ module beam_framer_tx_copy
   assign counter_word = counters[counter_entry];
 
   // load the working registers
-  logic zero_load, count_write, load_difference;
+  logic count_write, load_difference;
 
-  assign zero_load       = voted.job == JOB_CLEAR || voted.job == JOB_TIMEOUT_WRITE ||
-                           (voted.job == JOB_INITIAL && voted.stage == 2'd2);
   assign write_step      = voted.step == STEP_WRITE;
   assign load_difference = write_step && voted.job == JOB_INITIAL && voted.stage == 2'd0;
 
@@ -400,10 +378,13 @@ module beam_framer_tx_copy
   // reset that zeroed the outputs already.
   assign count_write     = write_step && voted.walk[3:1] == '0 && voted.job == JOB_SCRUB;
 
-  // A clear has no read step, so the word is emptied in the idle cycle before
-  // the first clear and kept empty through the walk.
-  logic empty_word;
+  // Jobs that overwrite an entry start from an empty word. A clear has no read
+  // step, so the word is emptied in the idle cycle before the first clear and
+  // kept empty through the walk.
+  logic zero_load, empty_word;
 
+  assign zero_load  = voted.job == JOB_CLEAR || voted.job == JOB_TIMEOUT_WRITE ||
+                      (voted.job == JOB_INITIAL && voted.stage == 2'd2);
   assign empty_word = (voted.clearing && voted.job == JOB_NONE) || voted.job == JOB_CLEAR ||
                       (voted.step == STEP_READ && zero_load);
 
@@ -415,7 +396,6 @@ module beam_framer_tx_copy
 
     // take the adder's results in the add step, decide on them in the write step
     if (voted.step == STEP_ADD) begin
-      sum_held    <= sum_gray;
       go_flag     <= charge_go;
       toggle_flag <= toggle_new;
       carry_flag  <= sent_carry;
@@ -430,9 +410,9 @@ module beam_framer_tx_copy
       completed_gray <= '0;
     end else begin
       if ((count_write && !voted.walk[0]) || (write_step && voted.job == JOB_WORD))
-        consumed_gray <= sum_held;
+        consumed_gray <= sum_gray;
       if ((count_write && voted.walk[0]) || (write_step && voted.job == JOB_RETIRE && voted.stage == 2'd0))
-        completed_gray <= sum_held;
+        completed_gray <= sum_gray;
     end
   end
 endmodule

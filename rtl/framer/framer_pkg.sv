@@ -11,9 +11,11 @@ package framer_pkg;
   // packet descriptors, one per packet in the data FIFO
   localparam int DESCRIPTOR_ADDR_WIDTH = 6;
 
+  // A packet of L bytes holds L div 8 whole words and L mod 8 bytes in its
+  // last word, so the two fields side by side are its length.
   typedef struct packed {
     logic       drop;
-    logic [7:0] last_word;
+    logic [7:0] whole_words;
     logic [2:0] last_bytes;
   } descriptor_t;
 
@@ -58,9 +60,9 @@ package framer_pkg;
   localparam logic [2:0] PHASE_HEADER  = 3'd1;
   localparam logic [2:0] PHASE_PAYLOAD = 3'd2;
   localparam logic [2:0] PHASE_CHECK   = 3'd3;
-  localparam logic [2:0] PHASE_GAP     = 3'd4;
+  localparam logic [2:0] PHASE_BLANK   = 3'd4;
   localparam logic [2:0] PHASE_SKIP    = 3'd5;
-  localparam logic [2:0] PHASE_BLANK   = 3'd6;
+  localparam logic [2:0] PHASE_GAP     = 3'd6;
 
   // counter store of 24-bit words, a flush clears entries 0 to 6
   localparam int COUNTER_WIDTH      = 24;
@@ -87,18 +89,18 @@ package framer_pkg;
   localparam logic [1:0] STEP_WRITE = 2'd2;
 
   localparam logic [3:0] JOB_NONE          = 4'd0;
-  localparam logic [3:0] JOB_WORD          = 4'd1;
+  localparam logic [3:0] JOB_WORD          = 4'd6;
   localparam logic [3:0] JOB_RETIRE        = 4'd2;
-  localparam logic [3:0] JOB_ERROR         = 4'd3;
-  localparam logic [3:0] JOB_TOGGLE        = 4'd4;
+  localparam logic [3:0] JOB_TIMEOUT_WRITE = 4'd3;
   localparam logic [3:0] JOB_START         = 4'd5;
-  localparam logic [3:0] JOB_READ          = 4'd6;
-  localparam logic [3:0] JOB_INITIAL       = 4'd7;
-  localparam logic [3:0] JOB_TIMEOUT_WRITE = 4'd8;
-  localparam logic [3:0] JOB_SCRUB         = 4'd9;
+  localparam logic [3:0] JOB_SCRUB         = 4'd1;
+  localparam logic [3:0] JOB_READ          = 4'd7;
+  localparam logic [3:0] JOB_ERROR         = 4'd8;
+  localparam logic [3:0] JOB_REFUND        = 4'd9;
   localparam logic [3:0] JOB_CLEAR         = 4'd10;
   localparam logic [3:0] JOB_TIMEOUT_LOAD  = 4'd11;
-  localparam logic [3:0] JOB_REFUND        = 4'd12;
+  localparam logic [3:0] JOB_TOGGLE        = 4'd12;
+  localparam logic [3:0] JOB_INITIAL       = 4'd15;
 
   // retire kinds
   localparam logic [1:0] RETIRE_NONE    = 2'd0;
@@ -186,12 +188,6 @@ package framer_pkg;
     return view;
   endfunction
 
-  // packet length from the descriptor
-  function automatic logic [LENGTH_WIDTH-1:0] descriptor_length(input descriptor_t descriptor);
-    logic [7:0] words;
-    words = descriptor.last_word + 8'(descriptor.last_bytes == 3'd0);
-    return {words, descriptor.last_bytes};
-  endfunction
   /* verilator lint_on UNUSEDSIGNAL */
 
   // counter store entry behind a register

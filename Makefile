@@ -8,11 +8,11 @@ UNITS   := engine buffer ingress framer host
 
 .PHONY: test lint lint-verilator lint-slang model-test docs-check pin-check constraint-check \
         units $(addprefix unit-,$(UNITS)) top-sim synth pack planted-bugs \
-        pnr release model clean
+        tmr-selftest pnr release model clean
 
 # checks run on every landing
 CHECKS := lint-verilator lint-slang model-test docs-check pin-check constraint-check \
-          $(addprefix unit-,$(UNITS)) top-sim pack planted-bugs
+          $(addprefix unit-,$(UNITS)) top-sim pack planted-bugs tmr-selftest
 
 test:
 	python3 scripts/check_runner.py --known tests/known_misses.tsv $(CHECKS)
@@ -77,6 +77,10 @@ pack: $(BUILD)/synth/gigue_hqos.json
 planted-bugs:
 	python3 scripts/plant_bugs.py run --jobs 3
 
+# copy check on a small test design, passing once and failing on each bad input
+tmr-selftest:
+	tests/cases/tmr_check/run.sh $(BUILD)/tmr_check
+
 # full-size runs, outside CI
 pnr: $(BUILD)/synth/gigue_hqos.json
 	@echo "pnr: seeds $(SEEDS) side by side"
@@ -84,6 +88,12 @@ pnr: $(BUILD)/synth/gigue_hqos.json
 	  flow/pnr.sh $< $$seed $(BUILD)/pnr/seed$$seed & \
 	done; for job in $$(jobs -p); do wait $$job || status=1; done; \
 	python3 scripts/timing_summary.py $(addprefix $(BUILD)/pnr/seed,$(SEEDS)) || status=1; \
+	for seed in $(SEEDS); do \
+	  echo "pnr: copy check of seed $$seed"; \
+	  python3 scripts/tmr_check.py $< --placed $(BUILD)/pnr/seed$$seed/routed.json \
+	    --regions $(BUILD)/pnr/seed$$seed/regions.json > $(BUILD)/pnr/seed$$seed/tmr_check.log 2>&1 \
+	    || { tail -5 $(BUILD)/pnr/seed$$seed/tmr_check.log; status=1; }; \
+	done; \
 	exit $$status
 
 release: pnr model

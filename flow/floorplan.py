@@ -6,6 +6,7 @@
 # $FLOORPLAN_OUT as JSON for the placement check.
 
 import json
+import math
 import os
 import re
 
@@ -63,15 +64,23 @@ for prefix in sorted(groups):
 for (zone, index), prefixes in sorted(members.items()):
     x0, y0, x1, y1 = ZONES[zone][index]
     height = y1 - y0 + 1
-    weights = [max(max(c["comb"], c["ff"]) for c in groups[p].values()) for p in prefixes]
-    total = float(sum(weights)) or 1.0
     width = x1 - x0 + 1
+
+    # give each group the strips its largest copy needs, then share the spare columns by size
+    needs = [max(max(c["comb"], c["ff"]) for c in groups[p].values()) for p in prefixes]
+    strips = [max(1, math.ceil(need / (height * TILE_CAPACITY * MAX_FILL))) for need in needs]
+    for prefix, need, strip in zip(prefixes, needs, strips):
+        print("floorplan: %s needs %d places a copy, %d columns" % (prefix, need, 3 * strip))
+    spare = width // 3 - sum(strips)
+    if spare < 0:
+        raise SystemExit("floorplan: zone %s %d needs %d columns of %d"
+                         % (zone, index, 3 * sum(strips), width))
+    total = float(sum(needs)) or 1.0
+    shares = [int(spare * need / total) for need in needs]
+    strips = [strip + share for strip, share in zip(strips, shares)]
+
     cursor = x0
-    for prefix, weight in zip(prefixes, weights):
-        columns = max(3, int(round(width * weight / total)))
-        if prefix == prefixes[-1]:
-            columns = x1 - cursor + 1
-        strip = columns // 3
+    for prefix, strip in zip(prefixes, strips):
         for offset, letter in enumerate("abc"):
             left = cursor + offset * strip
             right = left + strip - 1
@@ -87,7 +96,7 @@ for (zone, index), prefixes in sorted(members.items()):
             placed[region] = [left, y0, right, y1]
             print("floorplan: %s at X%d..%d Y%d..%d, %d of %d places"
                   % (region, left, right, y0, y1, need, capacity))
-        cursor += columns
+        cursor += 3 * strip
 
 if not placed:
     raise SystemExit("floorplan: no triplicated groups found")

@@ -13,7 +13,7 @@ echo "pnr: seed $seed started"
 status=0
 FLOORPLAN_OUT="$out/regions.json" nextpnr-ecp5 --85k --package CABGA381 --speed 8 \
   --json "$netlist" --lpf "$root/constraints/gigue_hqos.lpf" \
-  --pre-place "$root/flow/floorplan.py" \
+  --pre-place "$root/flow/floorplan.py" --pre-route "$root/flow/copy_repair.py" \
   --placer static --seed "$seed" \
   --report "$out/report.json" --write "$out/routed.json" \
   --textcfg "$out/gigue_hqos.config" \

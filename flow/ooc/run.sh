@@ -40,7 +40,7 @@ grep -q "End of script" "$output/synth.log" || { echo "ooc: synthesis log incomp
 # OOC_CLOCKS gives each clock its own target (name=MHz ...), otherwise every clock gets MHZ
 place=""
 if [ -n "${OOC_REGIONS:-}" ]; then
-  place="--pre-place $here/copy_regions.py"
+  place="--pre-place $here/copy_regions.py --pre-route $here/../copy_repair.py"
 fi
 if [ -n "${OOC_CLOCKS:-}" ]; then
   place="$place --pre-pack $here/clocks.py"
@@ -83,5 +83,16 @@ for seed in ${SEEDS:-1 2 3}; do
   done
   echo "$clocks" | grep -q " FAIL " && status=1
   grep -E "^Info:[[:space:]]+(TRELLIS_COMB|TRELLIS_FF|DP16KD|TRELLIS_RAMW):" "$log" | head -4 | sed "s/^Info:[[:space:]]*/ooc: seed $seed /"
+
+  # check the copies against their rectangles
+  if [ -n "${OOC_REGIONS:-}" ]; then
+    if python3 "$here/../../scripts/tmr_check.py" "$output/$top.json" --placed "$output/routed_seed$seed.json" \
+         --ooc-regions "$OOC_REGIONS" > "$output/tmr_seed$seed.log" 2>&1; then
+      echo "ooc: seed $seed copy check passed"
+    else
+      echo "ooc: seed $seed copy check failed (see $output/tmr_seed$seed.log)"
+      status=1
+    fi
+  fi
 done
 exit $status

@@ -26,7 +26,10 @@ module register_copy (
   input  host_pkg::error_entry_t                             report_entry,
   input  host_pkg::error_entry_t                             log_entry,
   input  logic                                               log_failed,
-  input  logic [31:0]                                        read_data
+  input  logic                                               log_single,
+  input  logic [31:0]                                        read_data,
+  output logic [2:0]                                         log_report,
+  output logic [1:0]                                         raw_slot
 );
   import hqos_pkg::*;
   import host_pkg::*;
@@ -240,6 +243,14 @@ module register_copy (
     state = kept;
     {state.dscp_class, state.scratch, state.control, state.alarm_mask,
      state.timeout_address, state.last_valid, state.last_corrected} = preload_state;
+  end
+
+  // The log reports its own corrected words as unit 15 with the slot, a cycle
+  // late, so the decoder and the gather are not in series. The slot of the word
+  // read is kept too, because a wrong slot would make a good word look bad.
+  always_ff @(posedge clk) begin
+    log_report <= {log_single && state.log_scrub[1:0] == 2'd1, state.log_scrub[3:2]};
+    raw_slot   <= (state.log_scrub[1:0] == 2'd0) ? state.log_scrub[3:2] : state.log_head;
   end
 endmodule
 

@@ -85,15 +85,6 @@ module register_file (
   logic [31:0]              read_data;
   (* keep *) logic [LOG_CHECK_WIDTH-1:0] syndrome;
 
-  // The log reports its own corrected words as unit 15 with the slot, a
-  // cycle late through three registers, so the decoder and the gather are
-  // not in series. The spare unit 15 input is not used.
-  always_ff @(posedge clk) begin
-    log_report_a <= {log_single && state_a.log_scrub[1:0] == 2'd1, state_a.log_scrub[3:2]};
-    log_report_b <= {log_single && state_b.log_scrub[1:0] == 2'd1, state_b.log_scrub[3:2]};
-    log_report_c <= {log_single && state_c.log_scrub[1:0] == 2'd1, state_c.log_scrub[3:2]};
-  end
-
   tmr_vote #(.WIDTH(3)) log_report_vote (
     .a    (log_report_a),
     .b    (log_report_b),
@@ -165,7 +156,8 @@ module register_file (
     .clk, .reset, .state_a, .state_b, .state_c, .state(state_a), .work(work_a), .port(port_a), .view(view_a),
     .write_data(host_request.write_data), .access_read, .access_source, .access_select, .read_timeout, .timeout_address, .alarm_event,
     .corrected_events, .uncorrected_events, .corrected_found, .uncorrected_found,
-    .report_entry, .log_entry, .log_failed, .read_data
+    .report_entry, .log_entry, .log_failed, .log_single, .read_data,
+    .log_report(log_report_a), .raw_slot(raw_slot_a)
   );
 
   (* keep_hierarchy *)
@@ -173,7 +165,8 @@ module register_file (
     .clk, .reset, .state_a, .state_b, .state_c, .state(state_b), .work(work_b), .port(port_b), .view(view_b),
     .write_data(host_request.write_data), .access_read, .access_source, .access_select, .read_timeout, .timeout_address, .alarm_event,
     .corrected_events, .uncorrected_events, .corrected_found, .uncorrected_found,
-    .report_entry, .log_entry, .log_failed, .read_data
+    .report_entry, .log_entry, .log_failed, .log_single, .read_data,
+    .log_report(log_report_b), .raw_slot(raw_slot_b)
   );
 
   (* keep_hierarchy *)
@@ -181,7 +174,8 @@ module register_file (
     .clk, .reset, .state_a, .state_b, .state_c, .state(state_c), .work(work_c), .port(port_c), .view(view_c),
     .write_data(host_request.write_data), .access_read, .access_source, .access_select, .read_timeout, .timeout_address, .alarm_event,
     .corrected_events, .uncorrected_events, .corrected_found, .uncorrected_found,
-    .report_entry, .log_entry, .log_failed, .read_data
+    .report_entry, .log_entry, .log_failed, .log_single, .read_data,
+    .log_report(log_report_c), .raw_slot(raw_slot_c)
   );
 
   // error log words, SECDED over the entry and its slot
@@ -250,14 +244,9 @@ module register_file (
   // read the scrub slot in the first cycle of four and the head otherwise
   assign read_slot = (log_scrub[1:0] == 2'd0) ? log_scrub[3:2] : log_head;
 
-  // The slot of the word read is kept three times, because a wrong slot
-  // would make a good word look bad.
   always_ff @(posedge clk) begin
     raw_word    <= log_words[read_slot];
     fixed_word  <= {fixed_check, log_entry};
-    raw_slot_a  <= (state_a.log_scrub[1:0] == 2'd0) ? state_a.log_scrub[3:2] : state_a.log_head;
-    raw_slot_b  <= (state_b.log_scrub[1:0] == 2'd0) ? state_b.log_scrub[3:2] : state_b.log_head;
-    raw_slot_c  <= (state_c.log_scrub[1:0] == 2'd0) ? state_c.log_scrub[3:2] : state_c.log_head;
   end
 
   tmr_vote #(.WIDTH(2)) raw_slot_vote (

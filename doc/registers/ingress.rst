@@ -11,7 +11,10 @@ All counters are 32 bits wide unless stated, wrap at their maximum, and are
 cleared by a core reset. You read deltas by subtracting two readings. The
 counters of link events (CRC, gap, length, retrain and alignment) do not count
 while the receiver is held by the clock monitor or by a restart. Clock losses
-are always counted.
+are always counted. The counters are kept in a small RAM that one adder visits
+a word a cycle, so a count lags its event by up to about 18 core cycles (host
+reads pause the visits), and every counter reads zero right after a core
+reset. ALIGN_FAILURES counts once per failed attempt.
 
 Register map
 ------------
@@ -162,7 +165,7 @@ of that length.
 
 A retrain keeps the taps, because it must work while frames flow. A failure is
 a frame with a bad CRC, a gap between frames that holds a word other than a
-training word or the start of frame, or each further 32 such words in one gap.
+training word or the start of frame, or each further 33 such words in one gap.
 A good frame clears the count, and the eighth failure starts the retrain in
 the next cycle. The receiver then takes the deskew once every lane shows its A
 nibble in a consistent position in two cycles running, and locks as soon as it
@@ -195,24 +198,28 @@ top-level cases (6.0 µs after a core or PLL reset, 5.6 µs after an rx reset an
      -
      - 1.1 µs
    * - Load taps
-     - 9
-     - 0.07 µs
-   * - Sweep, 128 taps of 9 + 257 + 1 + 5 cycles
-     - 34,816
-     - 278.5 µs
-   * - Centre load and 128 steps of 5 cycles
-     - 649
-     - 5.2 µs
-   * - Align and verify
-     - 17 + 68
+     - 10
+     - 0.08 µs
+   * - Sweep, 128 taps of 10 + 258 + 8 + 4 cycles (settle, measure, evaluate
+       two cycles a lane, step)
+     - 35,840
+     - 286.7 µs
+   * - Centre load (four cycles a lane) and 128 steps of 6 cycles
+     - 18 + 768
+     - 6.3 µs
+   * - Align and verify (the A/B check from count 4, lock at count 68)
+     - 18 + 68
      - 0.7 µs
    * - Total
      -
-     - about 290 µs
+     - about 299 µs
 
-A relock therefore takes about 290 µs against the 1 ms limit, which leaves
-room for two failed attempts. The unit testbench measures 285.6 µs to 291.6 µs
-from the end of each hold to the locked bit.
+Each counted step ends in the cycle after its count reaches a power of two,
+and each centre step places its MOVE pulse in counts 3 and 4. A relock
+therefore takes about 299 µs against the 1 ms limit, which leaves room for two
+failed attempts. The unit testbench measures 295.7 µs from a host restart and
+299.7 µs from the clock's return to the locked bit, so the idle stretch of
+300 µs that the router must send leaves about 4 µs of margin.
 
 Link conditions
 ---------------

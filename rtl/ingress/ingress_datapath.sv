@@ -1,5 +1,6 @@
 // Ingress deskew, CRC and beat packing
 
+(* keep_hierarchy *)
 module ingress_datapath (
   input  logic                      clk,
   input  logic                      reset,
@@ -15,14 +16,13 @@ module ingress_datapath (
   input  logic                      control_first_word,
   input  logic                      control_accept,
   input  logic                      control_last_word,
-  input  logic [2:0]                control_last_bytes,
 
   output ingress_pkg::link_input_t  link,
 
   output logic                      write_valid,
   output ingress_pkg::fifo_entry_t  write_data,
   input  logic                      write_room,
-  output logic [15:0]               overflow_gray
+  output logic [ingress_pkg::OVERFLOW_WIDTH-1:0] overflow_gray
 );
   import ingress_pkg::*;
 
@@ -37,16 +37,20 @@ module ingress_datapath (
   logic        first_word;
   logic        accept;
   logic        last_word;
-  logic [2:0]  last_bytes;
   logic [15:0] word_q;
+  logic [10:0] length;
+  logic [9:0]  length_words;
+  logic        length_single;
+  logic        length_short;
+  logic        length_zero;
   logic [31:0] crc;
+  logic        crc_start;
+  logic        crc_step;
   logic [15:0] crc_low;
   logic [5:0]  header_low;
   logic [15:0] header_high;
   logic [63:0] beat;
   logic        beat_ready;
-  logic        beat_last;
-  logic [63:0] final_beat;
   logic        packet_live;
   logic        damaged;
   logic        stage_valid;
@@ -55,12 +59,13 @@ module ingress_datapath (
   logic        full;
   logic        final_pending;
   logic        dropped;
-  logic [15:0] overflow_count;
+  logic [OVERFLOW_WIDTH-1:0] overflow_count;
   logic        hold_finish_last;
   logic [3:0]  alternating;
   logic [3:0]  found;
   logic [11:0] position;
   logic [3:0]  fits;
+  logic [27:0] taps;
   logic [15:0] later;
   logic [3:0]  fits_delayed;
   logic [11:0] position_delayed;
@@ -74,7 +79,7 @@ module ingress_datapath (
   logic        aligned;
   logic [11:0] candidate;
   logic        start_of_frame;
-  logic        idle;
+  logic        stray;
   logic        training;
   logic        crc_valid;
   logic        crc_good;
@@ -103,9 +108,10 @@ module ingress_datapath (
 
   // compare the taps of every lane pair
   always_ff @(posedge clk) begin
+    taps <= control_taps;
     for (int r = 0; r < 4; r++)
       for (int k = 0; k < 4; k++)
-        later[4*r + k] <= control_taps[7*k +: 7] > control_taps[7*r +: 7];
+        later[4*r + k] <= taps[7*k +: 7] > taps[7*r +: 7];
   end
 
   // deskew against the first lane
@@ -158,13 +164,24 @@ module ingress_datapath (
       word[4*k +: 4] <= 4'(history[k] >> select[3*k +: 3]);
     word_delayed   <= word;
     start_of_frame <= word == START_OF_FRAME;
-    idle           <= word == TRAINING_A || word == TRAINING_B;
+    stray          <= word != START_OF_FRAME && word != TRAINING_A && word != TRAINING_B;
     training       <= (word == TRAINING_A || word == TRAINING_B) && word == ~word_delayed;
   end
 
+  // decode a header length from every pair of words
+  // The copies take it only in their second header word, with which it is aligned.
+  assign length = {word[4:0], word_delayed[15:10]};
+
+  always_ff @(posedge clk) begin
+    length_words  <= 10'((length - 11'd1) >> 1);
+    length_single <= length[10:2] == '0;
+    length_short  <= length[10:6] == '0;
+    length_zero   <= length == '0;
+  end
+
   // fields in declaration order
-  assign link = {alternating, aligned, candidate, word_delayed, start_of_frame, idle, training,
-                 crc_valid, crc_good};
+  assign link = {alternating, aligned, candidate, stray, length_words, length_single, length_short,
+                 length_zero, start_of_frame, training, crc_valid, crc_good};
 
   // register the control and its word
   // The vote stays out of the packing path, so the packing runs one cycle behind the copies.
@@ -175,9 +192,20 @@ module ingress_datapath (
     first_word    <= control_first_word;
     accept        <= control_accept;
     last_word     <= control_last_word;
-    last_bytes    <= control_last_bytes;
     word_q        <= word_delayed;
+    crc_start     <= control_locked && control_frame[FRAME_HUNT];
+    crc_step      <= control_locked && (control_frame[FRAME_HEADER1] ||
+                                        control_frame[FRAME_HEADER2] ||
+                                        control_frame[FRAME_PAYLOAD]);
   end
+
+  ingress_crc_step crc_register (
+    .clk  (clk),
+    .start(crc_start),
+    .step (crc_step),
+    .word (word_delayed),
+    .crc  (crc)
+  );
 
   // place each word in its beat, clearing the rest of a new beat
   always_ff @(posedge clk) begin
@@ -190,9 +218,6 @@ module ingress_datapath (
           beat[16*i +: 16] <= '0;
       end
       beat_ready <= word_position == 2'd3 && !last_word;
-      beat_last  <= last_word;
-    end else begin
-      beat_last <= 1'b0;
     end
   end
 
@@ -214,18 +239,11 @@ module ingress_datapath (
       stage <= '0;
 
     if (locked) begin
-      if (frame[FRAME_HUNT])
-        crc <= '1;
-      if (frame[FRAME_HEADER1]) begin
-        crc        <= crc32_word(crc, word_q);
+      if (frame[FRAME_HEADER1])
         header_low <= word_q[15:10];
-      end
-      if (frame[FRAME_HEADER2]) begin
-        crc         <= crc32_word(crc, word_q);
+      if (frame[FRAME_HEADER2])
         header_high <= word_q;
-      end
       if (frame[FRAME_PAYLOAD]) begin
-        crc <= crc32_word(crc, word_q);
         if (first_word && accept && !fifo_reset) begin
           if (hold_finish) begin
             dropped <= 1'b1;
@@ -253,16 +271,15 @@ module ingress_datapath (
       stage_valid <= 1'b1;
       stage.data  <= beat;
     end
-    if (beat_last)
-      final_beat <= beat;
 
     // write the packet end once the CRC result is registered
+    // The beat still holds the last payload words, because the next frame's payload starts at
+    // least six words after them.
     if (final_pending) begin
       stage_valid      <= 1'b1;
       stage.finish     <= 1'b1;
       stage.good       <= crc_good && !damaged;
-      stage.last_bytes <= last_bytes;
-      stage.data       <= final_beat;
+      stage.data       <= beat;
       packet_live      <= 1'b0;
     end
 
@@ -295,7 +312,7 @@ module ingress_datapath (
   // count dropped entries in Gray code for the crossing
   always_ff @(posedge clk) begin
     if (dropped)
-      overflow_count <= overflow_count + 16'd1;
+      overflow_count <= overflow_count + 1'b1;
     overflow_gray <= overflow_count ^ (overflow_count >> 1);
     if (reset) begin
       overflow_count <= '0;
@@ -304,3 +321,30 @@ module ingress_datapath (
   end
 
 endmodule
+
+// CRC remainder register
+// The register has a module of its own, so that synthesis maps its XOR trees for depth alone, and
+// takes its own copy of the word register, which keeps the word's wide fan-out off this path.
+/* verilator lint_off DECLFILENAME */
+(* keep_hierarchy *)
+module ingress_crc_step (
+  input  logic        clk,
+  input  logic        start,
+  input  logic        step,
+  input  logic [15:0] word,
+  output logic [31:0] crc
+);
+  import ingress_pkg::*;
+
+  logic [15:0] word_q;
+
+  // run the CRC over header, payload and pad
+  always_ff @(posedge clk) begin
+    word_q <= word;
+    if (start)
+      crc <= '1;
+    else if (step)
+      crc <= crc32_word(crc, word_q);
+  end
+endmodule
+/* verilator lint_on DECLFILENAME */

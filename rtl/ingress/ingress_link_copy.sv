@@ -2,15 +2,15 @@
 
 (* keep_hierarchy *)
 module ingress_link_copy (
-  input  logic                      clk,
-  input  logic [2:0]                reset_inputs,
-  input  logic [2:0]                keep_inputs,
-  input  ingress_pkg::link_state_t  state_a,
-  input  ingress_pkg::link_state_t  state_b,
-  input  ingress_pkg::link_state_t  state_c,
-  output ingress_pkg::link_state_t  state,
+  input  logic                         clk,
+  input  logic [2:0]                   reset_inputs,
+  input  logic [2:0]                   keep_inputs,
+  input  ingress_pkg::link_feedback_t  state_a,
+  input  ingress_pkg::link_feedback_t  state_b,
+  input  ingress_pkg::link_feedback_t  state_c,
+  output ingress_pkg::link_state_t     state,
 
-  input  ingress_pkg::link_input_t  link
+  input  ingress_pkg::link_input_t     link
 );
   import ingress_pkg::*;
 
@@ -20,40 +20,39 @@ module ingress_link_copy (
   link_state_t upset_mask = '0;
 `endif
 
-  link_state_t voted;
-  link_state_t next;
-  logic        reset;
-  logic        keep_taps;
+  link_feedback_t voted;
+  link_feedback_t next;
+  link_working_t  work_next;
+  logic           reset;
+  logic           keep_taps;
 
-  logic [27:0] run_now;
-  logic [27:0] best_now;
-  logic [27:0] start_now;
-  logic [27:0] run_new;
-  logic [27:0] best_new;
-  logic [27:0] start_new;
-  logic [27:0] unclean_now;
-  logic [27:0] unclean_new;
-  logic [3:0]  first_eye_now;
-  logic [3:0]  first_eye_new;
+  logic [6:0]  run_first;
+  logic [6:0]  best_first;
+  logic [6:0]  start_first;
+  logic [6:0]  unclean_first;
+  logic [6:0]  run_new;
+  logic [6:0]  best_new;
+  logic [6:0]  start_new;
+  logic [6:0]  unclean_new;
   logic [6:0]  half;
   logic [6:0]  offset;
   logic [7:0]  centre;
-  logic [3:0]  clean_now;
-  logic [3:0]  longer_now;
-  logic [3:0]  longer_new;
-  logic [3:0]  done_now;
-  logic [3:0]  done_new;
-  logic [3:0]  move_new;
-  logic [6:0]  run;
-  logic [10:0] length;
-  logic        failed;
+  logic [27:0] best_lengths;
+  logic [27:0] best_starts;
+  logic [3:0]  tap_matches;
+  logic [3:0]  lanes_done;
+  logic [3:0]  lanes_moving;
+  logic [PHASES-1:0] ended;
   logic        garbage;
+  logic        failed;
   logic        fail;
-  logic [PHASES-1:0] leave;
-  logic [PHASES-1:0] arrive;
+  logic        recover;
   logic        restart;
+  logic        lock;
+  logic        retrain;
+  logic        step_tap;
 
-  tmr_vote #(.WIDTH($bits(link_state_t))) state_vote (
+  tmr_vote #(.WIDTH($bits(link_feedback_t))) state_vote (
     .a    (state_a),
     .b    (state_b),
     .c    (state_c),
@@ -67,322 +66,313 @@ module ingress_link_copy (
     .voted({reset, keep_taps})
   );
 
-  function automatic logic [FRAMES-1:0] frame_of(input logic [2:0] frame);
-    frame_of        = '0;
-    frame_of[frame] = 1'b1;
+  // Each counted step ends in the cycle after its count reaches 2^BIT, and the count restarts
+  // then, so the count never passes 2^BIT + 1 and two bits tell the end.
+  function automatic logic at_bit(input logic [12:0] count, input logic [3:0] position);
+    return count[position] && !count[0];
   endfunction
 
   always_comb begin
-    next         = voted;
-    next.count   = voted.count + 13'd1;
+    // prepare the first lane's sums a cycle ahead
+    // The lane fields rotate by one lane after each lane is done, so lane bits 6:0 always hold the
+    // lane in work. Each sum is used only after its inputs have been still for a cycle, which keeps
+    // the carry chains off the state paths.
+    run_first     = voted.run_length[6:0];
+    best_first    = voted.best_length[6:0];
+    start_first   = voted.best_start[6:0];
+    unclean_first = voted.first_unclean[6:0];
 
-    // copy the per-lane fields
-    // Icarus cannot index a struct member by a loop variable, so the lanes are handled in plain vectors.
-    run_now       = voted.run_length;
-    best_now      = voted.best_length;
-    start_now     = voted.best_start;
-    unclean_now   = voted.first_unclean;
-    done_now      = voted.lane_done;
-    clean_now     = voted.clean;
-    longer_now    = voted.longer;
-    first_eye_now = voted.first_eye;
-    run_new       = run_now;
-    best_new      = best_now;
-    start_new     = start_now;
-    unclean_new   = unclean_now;
-    done_new      = done_now;
-    move_new      = '0;
+    work_next.run_step  = &run_first ? run_first : run_first + 7'd1;
+    work_next.run_start = voted.tap - run_first;
+    work_next.longer    = run_first >= best_first;
+    work_next.first_eye = {unclean_first, 1'b0} >= {1'b0, best_first};
+
+    // Step back half an eye from a first unclean tap or forward half a run from its start, in one
+    // adder with its carry in at bit 0. An eye of b taps before unclean tap u is centred at
+    // u - ceil(b/2).
+    half             = {1'b0, best_first[6:1]};
+    offset           = state.working.first_eye ? ~half : half;
+    centre           = {state.working.first_eye ? unclean_first : start_first, 1'b1} +
+                       {offset, state.working.first_eye && !best_first[0]};
+    work_next.centre = centre[7:1];
 
     // register the wide decodes
-    // Each flag is used at least one cycle after its inputs last changed.
-    next.phase_empty = voted.phase == '0;
-    next.resume      = keep_taps && voted.trained;
-    next.tap_last    = &voted.tap;
-    next.eye_narrow  = 1'b0;
-    for (int k = 0; k < 4; k++) begin
-      if (best_now[7*k + 3 +: 4] == '0)
-        next.eye_narrow = 1'b1;
-      longer_new[k]    = run_now[7*k +: 7] >= best_now[7*k +: 7];
-      first_eye_new[k] = {unclean_now[7*k +: 7], 1'b0} >= {1'b0, best_now[7*k +: 7]};
-    end
+    work_next.phase_empty = voted.phase == '0;
+    work_next.resume      = keep_taps && voted.trained;
+    work_next.tap_last    = &voted.tap;
+    work_next.tap_next    = voted.tap + 7'd1;
+    work_next.load        = voted.phase[LINK_LOAD] || voted.phase[LINK_CENTRE_LOAD];
 
-    run          = '0;
-    half         = '0;
-    offset       = '0;
-    centre       = '0;
-    length       = '0;
-    failed       = 1'b0;
-    garbage      = 1'b0;
-    fail         = 1'b0;
-    leave        = '0;
-    arrive       = '0;
-    restart      = 1'b0;
+    // compare each lane with the tap count
+    // Icarus cannot index a struct member by a loop variable, so the lanes use plain vectors.
+    best_lengths         = voted.best_length;
+    best_starts          = voted.best_start;
+    work_next.eye_narrow = 1'b0;
+    for (int k = 0; k < 4; k++) begin
+      if (best_lengths[7*k + 3 +: 4] == '0)
+        work_next.eye_narrow = 1'b1;
+      tap_matches[k] = voted.tap == best_starts[7*k +: 7];
+    end
+    work_next.tap_match = tap_matches;
+
+    // flag the lane steps and the ends of the counted steps a cycle ahead
+    // Each flag acts in the cycle after the one it was taken in, and only while its phase is still
+    // set, so the carry chain of the count stays off the phase and count logic. The lane fields are
+    // cleared from the second load cycle to the first settle cycle.
+    work_next.lane_clear    = voted.phase[LINK_LOAD];
+    work_next.evaluate_step = voted.phase[LINK_EVALUATE] && !voted.count[0];
+    work_next.centre_step   = voted.phase[LINK_CENTRE_LOAD] && voted.count[1:0] == 2'd2 &&
+                              !voted.count[CENTRE_BIT];
+    work_next.lane_rotate   = work_next.evaluate_step || work_next.centre_step;
+
+    work_next.ending                   = '0;
+    work_next.ending[LINK_LOAD]        = at_bit(voted.count, 4'(LOAD_BIT));
+    work_next.ending[LINK_SETTLE]      = at_bit(voted.count, 4'(SETTLE_BIT));
+    work_next.ending[LINK_MEASURE]     = at_bit(voted.count, 4'(MEASURE_BIT));
+    work_next.ending[LINK_EVALUATE]    = voted.count[2:0] == 3'd6;
+    work_next.ending[LINK_STEP]        = at_bit(voted.count, 4'(STEP_BIT));
+    work_next.ending[LINK_CENTRE_LOAD] = at_bit(voted.count, 4'(CENTRE_BIT));
+    work_next.ending[LINK_CENTRE_STEP] = at_bit(voted.count, 4'(CENTRE_STEP_BIT));
+    work_next.ending[LINK_ALIGN]       = at_bit(voted.count, voted.quick ? 4'(QUICK_BIT) :
+                                                                           4'(ALIGN_BIT));
+    work_next.ending[LINK_VERIFY]      = voted.quick ? at_bit(voted.count, 4'(QUICK_BIT)) :
+                                         at_bit(voted.count, 4'(VERIFY_BIT)) &&
+                                         voted.count[VERIFY_SETTLE_BIT];
+    work_next.ending[LINK_LOCKED]      = at_bit(voted.count, 4'(GARBAGE_BIT));
+    work_next.ending                   = work_next.ending & voted.phase;
+    work_next.verify_check             = voted.phase[LINK_VERIFY] &&
+                                         voted.count[VERIFY_BIT:VERIFY_SETTLE_BIT] != '0;
+    ended = state.working.ending & voted.phase;
+
+    next       = voted;
+    next.count = voted.count + 13'd1;
+
+    work_next.move       = '0;
+    work_next.first_word = 1'b0;
+
+    fail     = 1'b0;
+    restart  = 1'b0;
+    lock     = 1'b0;
+    retrain  = 1'b0;
+    step_tap = 1'b0;
 
     // hold every DELAYF at tap 0
     if (voted.phase[LINK_LOAD]) begin
-      next.load        = 1'b1;
-      next.tap         = '0;
-      next.quick       = 1'b0;
-      next.trained     = 1'b0;
-      run_new          = '0;
-      best_new         = '0;
-      start_new        = '0;
-      unclean_new      = '1;
-      if (voted.count[LOAD_BIT]) begin
-        next.load               = 1'b0;
-        leave[LINK_LOAD]        = 1'b1;
-        arrive[LINK_SETTLE]     = 1'b1;
-      end
+      next.tap     = '0;
+      next.quick   = 1'b0;
+      next.trained = 1'b0;
     end
 
     // let the new delay settle
-    if (voted.phase[LINK_SETTLE]) begin
+    if (voted.phase[LINK_SETTLE])
       next.clean = '1;
-      if (voted.count[SETTLE_BIT]) begin
-        leave[LINK_SETTLE]   = 1'b1;
-        arrive[LINK_MEASURE] = 1'b1;
-      end
-    end
 
     // check the A/B alternation on every lane
-    if (voted.phase[LINK_MEASURE]) begin
+    if (voted.phase[LINK_MEASURE])
       next.clean = voted.clean & link.alternating;
-      if (voted.count[MEASURE_BIT]) begin
-        leave[LINK_MEASURE]   = 1'b1;
-        arrive[LINK_EVALUATE] = 1'b1;
-      end
-    end
 
-    // extend or end each lane's clean run
+    // extend or end the lane's clean run
     // The run saturates at 127, because a link without jitter is clean at all 128 taps.
-    if (voted.phase[LINK_EVALUATE]) begin
-      for (int k = 0; k < 4; k++) begin
-        run = run_now[7*k +: 7];
-        if (clean_now[k]) begin
-          run_new[7*k +: 7] = &run ? run : run + 7'd1;
-          if (longer_now[k]) begin
-            best_new[7*k +: 7]  = &run ? run : run + 7'd1;
-            start_new[7*k +: 7] = voted.tap - run;
-          end
-        end else begin
-          run_new[7*k +: 7] = '0;
-          if (&unclean_now[7*k +: 7])
-            unclean_new[7*k +: 7] = voted.tap;
-        end
-      end
-      leave[LINK_EVALUATE] = 1'b1;
-      arrive[LINK_STEP]    = 1'b1;
+    run_new     = voted.clean[0] ? state.working.run_step : '0;
+    best_new    = best_first;
+    start_new   = start_first;
+    unclean_new = unclean_first;
+    if (voted.clean[0] && state.working.longer) begin
+      best_new  = state.working.run_step;
+      start_new = state.working.run_start;
+    end
+    if (!voted.clean[0] && &unclean_first)
+      unclean_new = voted.tap;
+    if (state.working.centre_step)
+      start_new = state.working.centre;
+
+    // rotate the lanes, the lane in work taking its new fields
+    if (state.working.lane_rotate) begin
+      next.best_length   = {best_first, voted.best_length[27:7]};
+      next.best_start    = {start_new, voted.best_start[27:7]};
+      next.first_unclean = {unclean_first, voted.first_unclean[27:7]};
+    end
+    if (state.working.evaluate_step) begin
+      next.clean         = {voted.clean[0], voted.clean[3:1]};
+      next.run_length    = {run_new, voted.run_length[27:7]};
+      next.best_length   = {best_new, voted.best_length[27:7]};
+      next.first_unclean = {unclean_new, voted.first_unclean[27:7]};
     end
 
-    // step the taps or aim at the centres
+    // clear the lane fields for a new sweep
+    if (state.working.lane_clear) begin
+      next.run_length    = '0;
+      next.best_length   = '0;
+      next.best_start    = '0;
+      next.first_unclean = '1;
+    end
+
+    // step the taps
     if (voted.phase[LINK_STEP]) begin
-      if (!voted.tap_last && !voted.count[1] && !voted.count[2])
-        move_new = 4'b1111;
-      if (voted.count[STEP_BIT]) begin
-        if (!voted.tap_last) begin
-          next.tap            = voted.tap + 7'd1;
-          leave[LINK_STEP]    = 1'b1;
-          arrive[LINK_SETTLE] = 1'b1;
-        end else if (voted.eye_narrow) begin
-          fail = 1'b1;
-        end else begin
-          // Take the eye that ends at the first unclean tap if its centre is at tap 0 or above,
-          // and otherwise the longest run. Either way the centre lies within one bit of tap 0,
-          // which keeps the deskew within the range the training words resolve.
-          for (int k = 0; k < 4; k++)
-            if (first_eye_now[k])
-              start_new[7*k +: 7] = unclean_now[7*k +: 7];
-          leave[LINK_STEP]         = 1'b1;
-          arrive[LINK_CENTRE_LOAD] = 1'b1;
-        end
-      end
+      if (!state.working.tap_last && !voted.count[1])
+        work_next.move = 4'b1111;
+      if (ended[LINK_STEP] && state.working.tap_last && state.working.eye_narrow)
+        fail = 1'b1;
     end
+    if (ended[LINK_STEP] && !state.working.tap_last)
+      step_tap = 1'b1;
 
-    // return to tap 0 and step to the centres
+    // return to tap 0 and aim each lane at its centre
+    // Take the eye that ends at the first unclean tap if its centre is at tap 0 or above, and
+    // otherwise the longest run. Either way the centre lies within one bit of tap 0, which keeps
+    // the deskew within the range the training words resolve.
     if (voted.phase[LINK_CENTRE_LOAD]) begin
-      next.load      = 1'b1;
       next.tap       = '0;
-      done_new       = '0;
-      // Step back half an eye from a first unclean tap or forward half a run from its start, in one
-      // adder with its carry in at bit 0. An eye of b taps before unclean tap u is centred at
-      // u - ceil(b/2).
-      if (voted.count[LOAD_BIT]) begin
-        for (int k = 0; k < 4; k++) begin
-          half   = {1'b0, best_now[7*k + 1 +: 6]};
-          offset = first_eye_now[k] ? ~half : half;
-          centre = {start_now[7*k +: 7], 1'b1} + {offset, first_eye_now[k] && !best_now[7*k]};
-          start_new[7*k +: 7] = centre[7:1];
-        end
-        next.load                = 1'b0;
-        leave[LINK_CENTRE_LOAD]  = 1'b1;
-        arrive[LINK_CENTRE_STEP] = 1'b1;
-      end
+      next.lane_done = '0;
     end
 
-    // The done flags lag the tap count by a cycle, so each MOVE pulse is placed in counts 2 and 3.
+    // The tap matches lag the tap count by a cycle and the done flags by two, so each MOVE pulse
+    // is placed in counts 3 and 4.
+    lanes_done   = voted.lane_done | state.working.tap_match;
+    lanes_moving = {4{voted.count[1]}} & ~voted.lane_done;
     if (voted.phase[LINK_CENTRE_STEP]) begin
-      for (int k = 0; k < 4; k++) begin
-        done_new[k] = done_now[k] || voted.tap == start_now[7*k +: 7];
-        move_new[k] = (voted.count[1] ^ voted.count[0]) && !done_now[k];
-      end
-      if (voted.count[STEP_BIT]) begin
-        restart  = 1'b1;
-        next.tap = voted.tap + 7'd1;
-        if (voted.tap_last) begin
-          next.trained            = 1'b1;
-          leave[LINK_CENTRE_STEP] = 1'b1;
-          arrive[LINK_ALIGN]      = 1'b1;
-        end
-      end
+      next.lane_done = lanes_done;
+      work_next.move = lanes_moving;
     end
+    if (ended[LINK_CENTRE_STEP]) begin
+      restart  = 1'b1;
+      step_tap = 1'b1;
+      if (state.working.tap_last)
+        next.trained = 1'b1;
+    end
+    if (step_tap)
+      next.tap = state.working.tap_next;
 
     // take the deskew found on the training words
-    if (voted.phase[LINK_ALIGN] && !voted.quick) begin
-      if (voted.count[ALIGN_BIT]) begin
-        next.select = link.candidate;
-        if (link.aligned) begin
-          leave[LINK_ALIGN]   = 1'b1;
-          arrive[LINK_VERIFY] = 1'b1;
-        end else begin
-          fail = 1'b1;
-        end
-      end
-    end
-
     // A retrain keeps the taps and takes the first deskew seen in a gap between frames, because
     // the link may carry traffic. Full training follows if none is seen.
-    if (voted.phase[LINK_ALIGN] && voted.quick) begin
+    if (voted.phase[LINK_ALIGN]) begin
       next.idle_seen = '0;
-      if (link.aligned) begin
-        next.select         = link.candidate;
-        leave[LINK_ALIGN]   = 1'b1;
-        arrive[LINK_VERIFY] = 1'b1;
-      end else if (voted.count[QUICK_BIT]) begin
-        fail = 1'b1;
-      end
+      if (link.aligned)
+        next.select = link.candidate;
     end
+    if (ended[LINK_ALIGN] && !link.aligned)
+      fail = 1'b1;
 
-    // follow the frames
-    // The frame state runs free outside LINK_LOCKED, which restarts it from FRAME_HUNT.
-    next.first_word = 1'b0;
-    length          = {link.word[4:0], voted.length_low};
-    if (voted.frame[FRAME_HUNT] && link.start_of_frame)
-      next.frame = frame_of(3'(FRAME_HEADER1));
-    if (voted.frame[FRAME_HEADER1]) begin
-      next.length_low = link.word[15:10];
-      next.frame      = frame_of(3'(FRAME_HEADER2));
-    end
-    if (voted.frame[FRAME_HEADER2]) begin
-      next.last_bytes = length[2:0];
-      next.words_left = 10'((length - 11'd1) >> 1);
-      next.last_word  = length[10:2] == '0;
-      next.position   = '0;
-      next.accept     = length[10:6] != '0;
-      next.first_word = length != '0;
-      next.frame      = frame_of(length == '0 ? 3'(FRAME_CRC1) : 3'(FRAME_PAYLOAD));
-    end
-    if (voted.frame[FRAME_PAYLOAD]) begin
-      next.position   = voted.position + 2'd1;
-      next.words_left = voted.words_left - 10'd1;
-      next.last_word  = voted.words_left == 10'd1;
-      if (voted.last_word)
-        next.frame = frame_of(3'(FRAME_CRC1));
-    end
-    if (voted.frame[FRAME_CRC1])
-      next.frame = frame_of(3'(FRAME_CRC2));
-    if (voted.frame[FRAME_CRC2] || voted.frame == '0)
-      next.frame = frame_of(3'(FRAME_HUNT));
-
-    // require unbroken A/B words before framing
-    if (voted.phase[LINK_VERIFY] && !voted.quick && !voted.count[8]) begin
-      if (!link.training) begin
-        fail = 1'b1;
-      end else if (voted.count[VERIFY_BIT]) begin
-        next.frame          = frame_of(3'(FRAME_HUNT));
-        next.failures       = '0;
-        next.gap_error      = 1'b0;
-        next.accept         = 1'b0;
-        leave[LINK_VERIFY]  = 1'b1;
-        arrive[LINK_LOCKED] = 1'b1;
-      end
-    end
+    // require unbroken A/B words before framing, once the new select has reached the word
+    if (voted.phase[LINK_VERIFY] && !voted.quick && state.working.verify_check && !link.training)
+      fail = 1'b1;
+    if (ended[LINK_VERIFY] && !voted.quick && link.training)
+      lock = 1'b1;
 
     // After a retrain, require a few exact A/B pairs among the frames. Single training words are
     // not enough, because a lane taken a word late from a false A nibble in the data shows a
     // training word wherever its nibble of the word before happens to match. The count only rises,
     // so the link locks as soon as it is reached.
-    if (voted.phase[LINK_VERIFY] && voted.quick) begin
-      if (link.training && !voted.idle_seen[2])
-        next.idle_seen = voted.idle_seen + 3'd1;
-      if (voted.idle_seen[2]) begin
-        next.frame          = frame_of(3'(FRAME_HUNT));
-        next.failures       = '0;
-        next.gap_error      = 1'b0;
-        next.accept         = 1'b0;
-        next.quick          = 1'b0;
-        leave[LINK_VERIFY]  = 1'b1;
-        arrive[LINK_LOCKED] = 1'b1;
-      end else if (voted.count[QUICK_BIT]) begin
-        if (&voted.attempts) begin
-          fail = 1'b1;
-        end else begin
-          next.attempts      = voted.attempts + 2'd1;
-          leave[LINK_VERIFY] = 1'b1;
-          arrive[LINK_ALIGN] = 1'b1;
-        end
-      end
+    if (voted.phase[LINK_VERIFY] && voted.quick && link.training && !voted.idle_seen[2])
+      next.idle_seen = voted.idle_seen + 3'd1;
+    if (voted.phase[LINK_VERIFY] && voted.idle_seen[2])
+      lock = 1'b1;
+    if (ended[LINK_VERIFY] && voted.quick && !voted.idle_seen[2]) begin
+      if (&voted.attempts)
+        fail = 1'b1;
+      else
+        next.attempts = voted.attempts + 2'd1;
+    end
+    if (lock) begin
+      next.failures = '0;
+      next.quick    = 1'b0;
     end
 
+    // follow the frames
+    // The frame state is held at FRAME_HUNT outside LINK_LOCKED. The header length comes decoded
+    // from the data path, aligned with its second header word.
+    next.frame = '0;
+    next.frame[FRAME_HUNT]    = !voted.phase[LINK_LOCKED] || voted.frame[FRAME_CRC2] ||
+                                (voted.frame[FRAME_HUNT] && !link.start_of_frame);
+    next.frame[FRAME_HEADER1] = voted.phase[LINK_LOCKED] && voted.frame[FRAME_HUNT] &&
+                                link.start_of_frame;
+    next.frame[FRAME_HEADER2] = voted.phase[LINK_LOCKED] && voted.frame[FRAME_HEADER1];
+    next.frame[FRAME_PAYLOAD] = voted.phase[LINK_LOCKED] &&
+                                ((voted.frame[FRAME_HEADER2] && !link.length_zero) ||
+                                 (voted.frame[FRAME_PAYLOAD] && !voted.last_word));
+    next.frame[FRAME_CRC1]    = voted.phase[LINK_LOCKED] &&
+                                ((voted.frame[FRAME_HEADER2] && link.length_zero) ||
+                                 (voted.frame[FRAME_PAYLOAD] && voted.last_word));
+    next.frame[FRAME_CRC2]    = voted.phase[LINK_LOCKED] && voted.frame[FRAME_CRC1];
+    if (voted.frame[FRAME_HEADER2]) begin
+      next.words_left      = link.length_words;
+      next.last_word       = link.length_single;
+      next.position        = '0;
+      next.accept          = !link.length_short;
+      work_next.first_word = !link.length_zero;
+    end
+    if (voted.frame[FRAME_PAYLOAD]) begin
+      next.position   = voted.position + 2'd1;
+      next.words_left = voted.words_left - 10'd1;
+      next.last_word  = voted.words_left == 10'd1;
+    end
+
+    // count bad frames and gap words
+    garbage = voted.frame[FRAME_HUNT] && link.stray;
+    failed  = 1'b0;
     if (voted.phase[LINK_LOCKED]) begin
-      // count bad frames and gap words
-      garbage = voted.frame[FRAME_HUNT] && !link.start_of_frame && !link.idle;
       if (link.crc_valid && !link.crc_good) begin
         failed         = 1'b1;
         next.crc_event = ~voted.crc_event;
       end
-      if (voted.frame[FRAME_HUNT] && link.start_of_frame)
-        next.gap_error = 1'b0;
       if (garbage && !voted.gap_error) begin
         failed         = 1'b1;
-        next.gap_error = 1'b1;
         next.gap_event = ~voted.gap_event;
       end
-
-      // Count one more failure for every 32 words of a gap that are neither training words nor a
-      // start of frame, because a misaligned lane hides every start of frame and so ends no gap.
-      restart = !garbage || voted.count[5];
-      if (garbage && voted.count[5])
-        failed = 1'b1;
-      if (voted.frame[FRAME_HEADER2] && length[10:6] == '0)
+      if (voted.frame[FRAME_HEADER2] && link.length_short)
         next.length_event = ~voted.length_event;
 
-      // count the cycles with a failure since the last good frame, and retrain after the eighth
-      if (link.crc_valid && link.crc_good)
-        next.failures = {3'b0, failed};
-      else if (failed && !voted.failures[3])
-        next.failures = voted.failures + 4'd1;
-      if (voted.failures[3]) begin
-        next.frame         = frame_of(3'(FRAME_HUNT));
-        next.accept        = 1'b0;
-        next.failures      = '0;
-        next.quick         = 1'b1;
-        next.attempts      = '0;
-        next.retrain_event = ~voted.retrain_event;
-        leave[LINK_LOCKED] = 1'b1;
-        arrive[LINK_ALIGN] = 1'b1;
-      end
+      // Count one more failure for every 33 words of a gap that are neither training words nor a
+      // start of frame, because a misaligned lane hides every start of frame and so ends no gap.
+      restart = !garbage || ended[LINK_LOCKED];
+      if (garbage && ended[LINK_LOCKED])
+        failed = 1'b1;
     end
 
-    // write back and change phase
-    next.run_length    = run_new;
-    next.best_length   = best_new;
-    next.best_start    = start_new;
-    next.first_unclean = unclean_new;
-    next.longer        = longer_new;
-    next.first_eye     = first_eye_new;
-    next.lane_done     = done_new;
-    next.move          = move_new;
-    next.phase         = (voted.phase & ~leave) | arrive;
+    // Each gap error is counted once a gap.
+    if (!voted.phase[LINK_LOCKED] || (voted.frame[FRAME_HUNT] && link.start_of_frame))
+      next.gap_error = 1'b0;
+    else if (garbage)
+      next.gap_error = 1'b1;
+
+    // count the cycles with a failure since the last good frame, and retrain after the eighth
+    retrain = voted.phase[LINK_LOCKED] && voted.failures[3];
+    if (!voted.phase[LINK_LOCKED] || retrain)
+      next.failures = '0;
+    else if (link.crc_valid && link.crc_good)
+      next.failures = {3'b0, failed};
+    else if (failed)
+      next.failures = voted.failures + 4'd1;
+    if (retrain) begin
+      next.quick         = 1'b1;
+      next.attempts      = '0;
+      next.retrain_event = ~voted.retrain_event;
+    end
+
+    // change phase
+    next.phase = voted.phase & ~ended;
+    next.phase[LINK_ALIGN]  = (voted.phase[LINK_ALIGN] && !ended[LINK_ALIGN] &&
+                               !(voted.quick && link.aligned)) ||
+                              (ended[LINK_CENTRE_STEP] && state.working.tap_last) ||
+                              (ended[LINK_VERIFY] && voted.quick && !voted.idle_seen[2] &&
+                               !(&voted.attempts)) ||
+                              retrain;
+    next.phase[LINK_SETTLE]      = next.phase[LINK_SETTLE] || ended[LINK_LOAD] ||
+                                   (ended[LINK_STEP] && !state.working.tap_last);
+    next.phase[LINK_MEASURE]     = next.phase[LINK_MEASURE] || ended[LINK_SETTLE];
+    next.phase[LINK_EVALUATE]    = next.phase[LINK_EVALUATE] || ended[LINK_MEASURE];
+    next.phase[LINK_STEP]        = next.phase[LINK_STEP] || ended[LINK_EVALUATE];
+    next.phase[LINK_CENTRE_LOAD] = next.phase[LINK_CENTRE_LOAD] ||
+                                   (ended[LINK_STEP] && state.working.tap_last &&
+                                    !state.working.eye_narrow);
+    next.phase[LINK_CENTRE_STEP] = (voted.phase[LINK_CENTRE_STEP] &&
+                                    !(ended[LINK_CENTRE_STEP] && state.working.tap_last)) ||
+                                   ended[LINK_CENTRE_LOAD];
+    next.phase[LINK_VERIFY]      = (voted.phase[LINK_VERIFY] && !ended[LINK_VERIFY] && !lock) ||
+                                   (voted.phase[LINK_ALIGN] && link.aligned &&
+                                    (voted.quick || ended[LINK_ALIGN]));
+    next.phase[LINK_LOCKED]      = (voted.phase[LINK_LOCKED] && !retrain) || lock;
 
     // forget the centring after a clock loss or a restart command
     if (!keep_taps)
@@ -392,14 +382,15 @@ module ingress_link_copy (
     // phase logic. An empty phase, which a reset leaves, recovers the same way unless the centred
     // delays may be kept. It then goes to the retrain alignment, because the router sends frames
     // through a reset and only the gaps between them carry training words.
-    next.fail_pending = fail;
-    if (fail)
+    work_next.fail_pending = fail;
+    if (state.working.fail_pending && !voted.phase[LINK_LOAD])
       next.align_event = ~voted.align_event;
-    if (voted.fail_pending || voted.phase_empty) begin
-      next.phase       = '0;
-      next.phase_empty = 1'b0;
-      next.quick       = 1'b0;
-      if (voted.resume && !voted.fail_pending) begin
+    recover = state.working.fail_pending || state.working.phase_empty;
+    if (recover) begin
+      next.phase            = '0;
+      work_next.phase_empty = 1'b0;
+      next.quick            = 1'b0;
+      if (state.working.resume && !state.working.fail_pending) begin
         next.phase[LINK_ALIGN] = 1'b1;
         next.quick             = 1'b1;
         next.attempts          = '0;
@@ -408,31 +399,32 @@ module ingress_link_copy (
       end
     end
 
-    // Start the verify count below zero, so that checking begins once the new select has reached
-    // the word.
-    if (voted.fail_pending || voted.phase_empty)
-      next.count = '0;
-    else if (arrive[LINK_VERIFY] && !voted.quick)
-      next.count = 13'(-VERIFY_SETTLE);
-    else if (leave != '0 || restart)
+    // restart the count with every step
+    if (recover || ended != '0 || restart || lock || retrain ||
+        (voted.phase[LINK_ALIGN] && voted.quick && link.aligned))
       next.count = '0;
   end
 
-  // The delays and the flags that tell whether they are centred pass through a reset, which
-  // leaves the phase empty. With no phase set their next values equal their voted ones.
+  // A reset empties the phase and clears the event toggles and the DELAYF controls only. Every
+  // other field then holds or is loaded before it is used, which keeps the reset net small, and
+  // the delays and the flag that tells whether they are centred pass through the reset.
   always_ff @(posedge clk) begin
+    state <= {next, work_next};
     if (reset) begin
-      state             <= '0;
-      state.phase_empty <= 1'b1;
-      state.best_start  <= next.best_start;
-      state.trained     <= next.trained;
-      state.resume      <= next.resume;
-    end else begin
-      state <= next;
+      state.feedback.phase         <= '0;
+      state.feedback.crc_event     <= 1'b0;
+      state.feedback.gap_event     <= 1'b0;
+      state.feedback.length_event  <= 1'b0;
+      state.feedback.retrain_event <= 1'b0;
+      state.feedback.align_event   <= 1'b0;
+      state.working.phase_empty    <= 1'b1;
+      state.working.fail_pending   <= 1'b0;
+      state.working.load           <= 1'b0;
+      state.working.move           <= '0;
     end
 `ifdef HQOS_UPSET
     if (upset)
-      state <= next ^ upset_mask;
+      state <= {next, work_next} ^ upset_mask;
 `endif
   end
 endmodule

@@ -55,7 +55,7 @@ module ingress_monitor_copy (
     next.command_last   = command_voted;
     if (changed)
       next.gap = '0;
-    else if (voted.gap != 5'd31)
+    else if (!voted.gap[4])
       next.gap = voted.gap + 5'd1;
     lost = voted.gap[4];
 

@@ -7,15 +7,21 @@ package ingress_pkg;
   localparam logic [15:0] TRAINING_B     = 16'hEDB7;
   localparam logic [15:0] START_OF_FRAME = 16'hD5FB;
 
-  // DELAYF sweep and alignment in rx_clk cycles, each step ending when one count bit sets
-  localparam int LOAD_BIT       = 3;
-  localparam int SETTLE_BIT     = 3;
-  localparam int MEASURE_BIT    = 8;
-  localparam int STEP_BIT       = 2;
-  localparam int ALIGN_BIT      = 4;
-  localparam int VERIFY_SETTLE  = 4;
-  localparam int VERIFY_BIT     = 6;
-  localparam int QUICK_BIT      = 12;
+  // DELAYF sweep and alignment in rx_clk cycles, each step ending in the cycle after the count
+  // reaches 2^BIT (the verify step at 2^VERIFY_BIT + 2^VERIFY_SETTLE_BIT)
+  // The lanes are evaluated and centred one at a time, two and four cycles a lane, and the
+  // evaluation ends with its last lane.
+  localparam int LOAD_BIT          = 3;
+  localparam int CENTRE_BIT        = 4;
+  localparam int SETTLE_BIT        = 3;
+  localparam int MEASURE_BIT       = 8;
+  localparam int STEP_BIT          = 1;
+  localparam int CENTRE_STEP_BIT   = 2;
+  localparam int ALIGN_BIT         = 4;
+  localparam int VERIFY_SETTLE_BIT = 2;
+  localparam int VERIFY_BIT        = 6;
+  localparam int QUICK_BIT         = 12;
+  localparam int GARBAGE_BIT       = 5;
 
   // link phases, one hot
   localparam int PHASES        = 10;
@@ -39,39 +45,27 @@ package ingress_pkg;
   localparam int FRAME_CRC1    = 4;
   localparam int FRAME_CRC2    = 5;
 
-  // alignment, deskew and framing control, one copy
+  // alignment, deskew and framing control that each copy feeds back, voted every cycle
   typedef struct packed {
     logic [PHASES-1:0] phase;
-    logic        phase_empty;
-    logic        fail_pending;
-    logic [6:0]  tap;
-    logic        tap_last;
-    logic        eye_narrow;
     logic [12:0] count;
+    logic [6:0]  tap;
     logic [3:0]  clean;
     logic [27:0] run_length;
-    logic [3:0]  longer;
     logic [27:0] best_length;
     logic [27:0] best_start;
     logic [27:0] first_unclean;
-    logic [3:0]  first_eye;
     logic [3:0]  lane_done;
-    logic        load;
-    logic [3:0]  move;
     logic [11:0] select;
     logic [FRAMES-1:0] frame;
     logic [9:0]  words_left;
     logic        last_word;
     logic [1:0]  position;
-    logic        first_word;
-    logic [5:0]  length_low;
-    logic [2:0]  last_bytes;
     logic        accept;
     logic        gap_error;
     logic [3:0]  failures;
     logic        quick;
     logic        trained;
-    logic        resume;
     logic [2:0]  idle_seen;
     logic [1:0]  attempts;
     logic        crc_event;
@@ -79,6 +73,37 @@ package ingress_pkg;
     logic        length_event;
     logic        retrain_event;
     logic        align_event;
+  } link_feedback_t;
+
+  // working registers of one copy, loaded every cycle from voted state and never voted
+  typedef struct packed {
+    logic        phase_empty;
+    logic        fail_pending;
+    logic        resume;
+    logic        tap_last;
+    logic        eye_narrow;
+    logic        load;
+    logic [3:0]  move;
+    logic        first_word;
+    logic [PHASES-1:0] ending;
+    logic        verify_check;
+    logic        lane_clear;
+    logic        lane_rotate;
+    logic        evaluate_step;
+    logic        centre_step;
+    logic [6:0]  tap_next;
+    logic [3:0]  tap_match;
+    logic [6:0]  run_step;
+    logic [6:0]  run_start;
+    logic        longer;
+    logic        first_eye;
+    logic [6:0]  centre;
+  } link_working_t;
+
+  // alignment, deskew and framing control, one copy
+  typedef struct packed {
+    link_feedback_t feedback;
+    link_working_t  working;
   } link_state_t;
 
   // link control fields that leave the copies, voted once by their consumers
@@ -92,16 +117,17 @@ package ingress_pkg;
     logic              last_word;
     logic [1:0]        position;
     logic              first_word;
-    logic [2:0]        last_bytes;
     logic              accept;
     logic [4:0]        events;
   } link_output_t;
 
   function automatic link_output_t outputs_of(input link_state_t state);
-    return {state.phase, state.best_start, state.load, state.move, state.select, state.frame,
-            state.last_word, state.position, state.first_word, state.last_bytes, state.accept,
-            state.align_event, state.retrain_event, state.length_event, state.gap_event,
-            state.crc_event};
+    return {state.feedback.phase, state.feedback.best_start, state.working.load,
+            state.working.move, state.feedback.select, state.feedback.frame,
+            state.feedback.last_word, state.feedback.position, state.working.first_word,
+            state.feedback.accept, state.feedback.align_event,
+            state.feedback.retrain_event, state.feedback.length_event, state.feedback.gap_event,
+            state.feedback.crc_event};
   endfunction
 
   // data path flags seen by the link control
@@ -109,9 +135,12 @@ package ingress_pkg;
     logic [3:0]  alternating;
     logic        aligned;
     logic [11:0] candidate;
-    logic [15:0] word;
+    logic        stray;
+    logic [9:0]  length_words;
+    logic        length_single;
+    logic        length_short;
+    logic        length_zero;
     logic        start_of_frame;
-    logic        idle;
     logic        training;
     logic        crc_valid;
     logic        crc_good;
@@ -145,12 +174,16 @@ package ingress_pkg;
     logic       keep_taps;
   } monitor_state_t;
 
+  // Dropped FIFO entries are counted in rx_clk and added to their core counter at each visit of
+  // its word, at most about 17 core cycles apart, in which at most 24 entries can drop.
+  localparam int OVERFLOW_WIDTH = 6;
+
   // dual-clock FIFO entry: a header entry or a data beat
+  // The bytes in a packet's last beat follow from the length in its header entry.
   typedef struct packed {
     logic        header;
     logic        finish;
     logic        good;
-    logic [2:0]  last_bytes;
     logic [63:0] data;
   } fifo_entry_t;
 

@@ -68,10 +68,10 @@ module ingress_receiver #(
   logic        write_room;
   logic        datapath_reset;
   logic        datapath_fifo_reset;
-  logic [15:0] overflow_gray;
-  logic [15:0] overflow_gray_core;
-  logic [15:0] overflow_binary;
-  logic [15:0] overflow_count_core;
+  logic [OVERFLOW_WIDTH-1:0] overflow_gray;
+  logic [OVERFLOW_WIDTH-1:0] overflow_gray_core;
+  logic [OVERFLOW_WIDTH-1:0] overflow_binary;
+  logic [OVERFLOW_WIDTH-1:0] overflow_count_core;
   logic        read_valid;
   fifo_entry_t read_data;
   logic        read_ready;
@@ -190,7 +190,6 @@ module ingress_receiver #(
     .control_first_word(control_voted.first_word),
     .control_accept    (control_voted.accept),
     .control_last_word (control_voted.last_word),
-    .control_last_bytes(control_voted.last_bytes),
     .link          (link),
     .write_valid   (write_valid),
     .write_data    (write_data),
@@ -200,19 +199,22 @@ module ingress_receiver #(
 
   ingress_link_copy copy_a (
     .clk(rx_clk), .reset_inputs(rx_hold), .keep_inputs(rx_keep),
-    .state_a(control_a), .state_b(control_b), .state_c(control_c), .state(control_a),
+    .state_a(control_a.feedback), .state_b(control_b.feedback), .state_c(control_c.feedback),
+    .state(control_a),
     .link(link)
   );
 
   ingress_link_copy copy_b (
     .clk(rx_clk), .reset_inputs(rx_hold), .keep_inputs(rx_keep),
-    .state_a(control_a), .state_b(control_b), .state_c(control_c), .state(control_b),
+    .state_a(control_a.feedback), .state_b(control_b.feedback), .state_c(control_c.feedback),
+    .state(control_b),
     .link(link)
   );
 
   ingress_link_copy copy_c (
     .clk(rx_clk), .reset_inputs(rx_hold), .keep_inputs(rx_keep),
-    .state_a(control_a), .state_b(control_b), .state_c(control_c), .state(control_c),
+    .state_a(control_a.feedback), .state_b(control_b.feedback), .state_c(control_c.feedback),
+    .state(control_c),
     .link(link)
   );
 
@@ -309,15 +311,15 @@ module ingress_receiver #(
     .sync_out({events_core, loss_event_core, present_core, locked_core, status_core})
   );
 
-  sync_bits #(.WIDTH(16)) overflow_sync (
+  sync_bits #(.WIDTH(OVERFLOW_WIDTH)) overflow_sync (
     .clk     (core_clk),
     .async_in(overflow_gray),
     .sync_out(overflow_gray_core)
   );
 
-  // convert from Gray code, bit i being the parity of bits 15 to i
+  // convert from Gray code, bit i being the parity of bit i and the bits above it
   always_comb begin
-    for (int i = 0; i < 16; i++)
+    for (int i = 0; i < OVERFLOW_WIDTH; i++)
       overflow_binary[i] = ^(overflow_gray_core >> i);
   end
 

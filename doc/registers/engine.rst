@@ -170,7 +170,9 @@ A group reports at most one error a cycle, on the ports of the beam whose
 word was read. When several reads fail in one cycle, the report is taken in
 the order queue, terminal, group, bitmap, and an error in a link return FIFO
 at its pop replaces the others. Node words keep their numbering, terminal
-slot s at word s and group g at word 256 + g.
+slot s at word s and group g at word 256 + g. The four beams of a group carry
+the same error_address word, which is valid only in the cycle of that beam's
+corrected_pulse or uncorrected_pulse.
 
 One scrub slot covers word i of every RAM that a beam has (1,024 queue
 records, 272 node words, 256 child bitmap words), so 1,024 slots make a full

@@ -60,7 +60,8 @@ module engine_group
   host_response_t                    host_response_a, host_response_b, host_response_c;
   logic [3:0]                        corrected_pulse_a, corrected_pulse_b, corrected_pulse_c;
   logic [3:0]                        uncorrected_pulse_a, uncorrected_pulse_b, uncorrected_pulse_c;
-  logic [47:0]                       error_address_a, error_address_b, error_address_c;
+  logic [11:0]                       error_address_a, error_address_b, error_address_c;
+  logic [11:0]                       error_word;
   logic [3:0]                        refresh_event_a, refresh_event_b, refresh_event_c;
   logic [15:0]                       refresh_group_a, refresh_group_b, refresh_group_c;
   logic [3:0]                        scrub_done_a, scrub_done_b, scrub_done_c;
@@ -387,12 +388,15 @@ module engine_group
     .a(host_response_a), .b(host_response_b), .c(host_response_c), .voted(host_response)
   );
 
-  tmr_vote #(.WIDTH(4 + 4 + 48)) error_vote (
+  // one report a cycle, so the four beams share one address word
+  tmr_vote #(.WIDTH(4 + 4 + 12)) error_vote (
     .a    ({corrected_pulse_a, uncorrected_pulse_a, error_address_a}),
     .b    ({corrected_pulse_b, uncorrected_pulse_b, error_address_b}),
     .c    ({corrected_pulse_c, uncorrected_pulse_c, error_address_c}),
-    .voted({corrected_pulse, uncorrected_pulse, error_address})
+    .voted({corrected_pulse, uncorrected_pulse, error_word})
   );
+
+  assign error_address = {4{error_word}};
 
   tmr_vote #(.WIDTH(4 + 4 + 16)) event_vote (
     .a    ({scrub_done_a, refresh_event_a, refresh_group_a}),

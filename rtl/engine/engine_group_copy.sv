@@ -66,7 +66,7 @@ module engine_group_copy
   output host_response_t                     host_response,
   output logic [3:0]                         corrected_pulse,
   output logic [3:0]                         uncorrected_pulse,
-  output logic [47:0]                        error_address,
+  output logic [11:0]                        error_address,
   output logic [3:0]                         refresh_event,
   output logic [15:0]                        refresh_group,
   output logic [3:0]                         scrub_done,
@@ -100,7 +100,8 @@ module engine_group_copy
     queue_word_t                 queue_work;
     terminal_word_t              terminal_work;
     group_record_t               group_work;
-    group_record_t               group_write_data;
+    group_record_t               refresh_record;
+    logic                        refresh_written;
     logic                        group_fresh;
     logic [1:0]                  group_beam;
     logic [15:0]                 bitmap_work;
@@ -151,7 +152,7 @@ module engine_group_copy
     logic [4*$bits(link_write_t)-1:0] link_write;
     logic [3:0]                  corrected_pulse;
     logic [3:0]                  uncorrected_pulse;
-    logic [47:0]                 error_address;
+    logic [11:0]                 error_word;
     logic [3:0]                  refresh_event;
     logic [15:0]                 refresh_event_group;
     logic [3:0]                  scrub_done;
@@ -517,7 +518,7 @@ module engine_group_copy
   logic [31:0] link_write_outstanding_next;
   logic [3:0]  corrected_next;
   logic [3:0]  uncorrected_next;
-  logic [47:0] error_address_next;
+  logic [11:0] error_address_next;
   logic        error_event;
   logic        error_single;
   logic [1:0]  error_beam;
@@ -578,8 +579,10 @@ module engine_group_copy
       after_commit = SEQ_IDLE;
     became_eligible = 1'b0;
     bitmap_after    = '0;
-    group_sum       = '0;
-    group_cap       = '0;
+    group_sum       = {work.group_work.tokens[36], work.group_work.tokens} + 38'(work.group_work.increment);
+    group_cap       = {2'b00, work.group_work.burst, 16'd0};
+    if ($signed(group_sum) > $signed(group_cap))
+      group_sum = group_cap;
     refresh_first   = voted_refresh_pending[0] ? 3'd4 : voted_refresh_pending[1] ? 3'd5
                     : voted_refresh_pending[2] ? 3'd6 : 3'd7;
     refresh_write   = 1'b0;
@@ -612,7 +615,7 @@ module engine_group_copy
     work_next.host_response         = '0;
     corrected_next       = '0;
     uncorrected_next     = '0;
-    error_address_next   = work.error_address;
+    error_address_next   = work.error_word;
     link_error           = 1'b0;
     link_error_single    = 1'b0;
     refresh_event_next   = '0;
@@ -928,8 +931,15 @@ module engine_group_copy
           terminal.backlogged        = terminal.backlogged | (4'd1 << work.op_class);
           if (became_eligible)
             terminal.eligible = terminal.eligible | (4'd1 << work.op_class);
-          work_next.queue_work             = queue_entry;
-          work_next.terminal_work          = terminal;
+          work_next.queue_work.record.head = queue_entry.record.head;
+          work_next.queue_work.record.head_length = queue_entry.record.head_length;
+          work_next.queue_work.record.bytes = queue_entry.record.bytes;
+          work_next.queue_work.waiting = queue_entry.waiting;
+          work_next.queue_work.record.tail = queue_entry.record.tail;
+          work_next.queue_work.record.packets = queue_entry.record.packets;
+          work_next.terminal_work.cells = terminal.cells;
+          work_next.terminal_work.backlogged = terminal.backlogged;
+          work_next.terminal_work.eligible = terminal.eligible;
           work_next.queue_write_enable     = 1'b1;
           work_next.queue_write_address    = {beam, work.op_slot, work.op_class};
           work_next.terminal_write_enable  = 1'b1;
@@ -989,8 +999,16 @@ module engine_group_copy
                 next.activation_count         = 2'd3;
               end
             end
-            work_next.queue_work    = queue_entry;
-            work_next.terminal_work = terminal;
+            work_next.queue_work.waiting = queue_entry.waiting;
+            work_next.queue_work.record.packets = queue_entry.record.packets;
+            work_next.queue_work.record.bytes = queue_entry.record.bytes;
+            work_next.queue_work.record.deficit = queue_entry.record.deficit;
+            work_next.queue_work.record.head = queue_entry.record.head;
+            work_next.queue_work.record.head_length = queue_entry.record.head_length;
+            work_next.terminal_work.backlogged = terminal.backlogged;
+            work_next.terminal_work.class_current_valid = terminal.class_current_valid;
+            work_next.terminal_work.class_pointer = terminal.class_pointer;
+            work_next.terminal_work.eligible = terminal.eligible;
           end
         end
       end
@@ -1011,11 +1029,6 @@ module engine_group_copy
             post_failed_next[work.group_beam] = 1'b1;
             work_next.double_group            = 1'b0;
           end else begin
-            group_sum = {group.tokens[36], group.tokens} + 38'(group.increment);
-            group_cap = {2'b00, group.burst, 16'd0};
-            if ($signed(group_sum) > $signed(group_cap))
-              group_sum = group_cap;
-            group.tokens                  = group_sum[36:0];
             refresh_write                 = 1'b1;
             work_next.group_write_enable  = 1'b1;
             work_next.group_write_address = {work.group_beam, voted.refresh_group};
@@ -1047,25 +1060,23 @@ module engine_group_copy
         if (host_is_group) begin
           work_next.group_write_enable = !load_double;
           case (host_group_field)
-            3'd0:    group.increment = work.host_data[27:0];
-            default: group.burst     = work.host_data[19:0];
+            3'd0:    work_next.group_work.increment = work.host_data[27:0];
+            default: work_next.group_work.burst     = work.host_data[19:0];
           endcase
-          work_next.group_work          = group;
           work_next.group_write_address = {beam, host_group};
         end else begin
           work_next.terminal_write_enable = !load_double;
           case (host_terminal_field)
-            4'd0: terminal.quantum = work.host_data[15:0];
+            4'd0: work_next.terminal_work.quantum = work.host_data[15:0];
             // a terminal with packets keeps its group, so the bitmaps stay consistent
             4'd1: if (terminal.backlogged == '0)
-                    terminal.parent_group = work.host_data[3:0];
-            4'd2: terminal.in_use = work.host_data[0];
-            4'd3: terminal.terminal_id = work.host_data[10:0];
-            4'd4: terminal.class_quantum_1 = work.host_data[15:0];
-            4'd5: terminal.class_quantum_2 = work.host_data[15:0];
-            default: terminal.class_quantum_3 = work.host_data[15:0];
+                    work_next.terminal_work.parent_group = work.host_data[3:0];
+            4'd2: work_next.terminal_work.in_use = work.host_data[0];
+            4'd3: work_next.terminal_work.terminal_id = work.host_data[10:0];
+            4'd4: work_next.terminal_work.class_quantum_1 = work.host_data[15:0];
+            4'd5: work_next.terminal_work.class_quantum_2 = work.host_data[15:0];
+            default: work_next.terminal_work.class_quantum_3 = work.host_data[15:0];
           endcase
-          work_next.terminal_work          = terminal;
           work_next.terminal_write_address = {beam, host_slot};
         end
         next.host_pending     = 1'b0;
@@ -1142,7 +1153,8 @@ module engine_group_copy
           work_next.op_ended_slot  = work.op_slot;
           group.pointer            = slot_after;
           group.current_valid      = 1'b0;
-          work_next.group_work     = group;
+          work_next.group_work.pointer = group.pointer;
+          work_next.group_work.current_valid = group.current_valid;
           next.bitmap_pipe[0]      = 1'b1;
           next.resume              = SEQ_DEQUEUE_SEARCH_FIRST;
         end else begin
@@ -1168,7 +1180,9 @@ module engine_group_copy
             work_next.op_class       = class_choice[1:0];
             work_next.op_class_fresh = 1'b1;
           end
-          work_next.terminal_work      = terminal;
+          work_next.terminal_work.deficit = terminal.deficit;
+          work_next.terminal_work.class_pointer = terminal.class_pointer;
+          work_next.terminal_work.class_current_valid = terminal.class_current_valid;
           work_next.queue_read_address = {beam, work.op_slot, work_next.op_class};
           next.queue_pipe[0]           = 1'b1;
           next.resume                  = SEQ_DEQUEUE_QUEUE;
@@ -1184,7 +1198,7 @@ module engine_group_copy
         endcase
         if (work.op_class != 2'd0 && work.op_class_fresh)
           queue_entry.record.deficit = add_quantum(queue_entry.record.deficit, class_quantum);
-        work_next.queue_work = queue_entry;
+        work_next.queue_work.record.deficit = queue_entry.record.deficit;
         next.step            = SEQ_DEQUEUE_TEST;
         if (load_double)
           next.step = SEQ_FAIL;
@@ -1199,7 +1213,8 @@ module engine_group_copy
           // current class out of deficit: move on inside this terminal
           terminal.class_pointer       = next_class(work.op_class);
           terminal.class_current_valid = 1'b0;
-          work_next.terminal_work      = terminal;
+          work_next.terminal_work.class_pointer = terminal.class_pointer;
+          work_next.terminal_work.class_current_valid = terminal.class_current_valid;
           work_next.op_class           = class_choice[1:0];
           work_next.op_class_fresh     = 1'b1;
           next.queue_pipe[0]           = 1'b1;
@@ -1210,7 +1225,8 @@ module engine_group_copy
             terminal.class_current_valid = 1'b1;
             terminal.class_current       = work.op_class;
           end
-          work_next.terminal_work = terminal;
+          work_next.terminal_work.class_current_valid = terminal.class_current_valid;
+          work_next.terminal_work.class_current = terminal.class_current;
           if (terminal.deficit >= DEFICIT_WIDTH'(head_length)) begin
             next.step = SEQ_DEQUEUE_COMMIT;
             if ((terminal.eligible & ~(4'd1 << work.op_class)) == '0) begin
@@ -1222,7 +1238,8 @@ module engine_group_copy
             work_next.op_class_ended = 1'b0;
             group.pointer            = slot_after;
             group.current_valid      = 1'b0;
-            work_next.group_work     = group;
+            work_next.group_work.pointer = group.pointer;
+            work_next.group_work.current_valid = group.current_valid;
             next.bitmap_pipe[0]      = 1'b1;
             next.resume              = SEQ_DEQUEUE_SEARCH_FIRST;
             next.step                = SEQ_WAIT;
@@ -1294,9 +1311,20 @@ module engine_group_copy
             end else
               context_next.excess_pointer = work.op_group + 1'b1;
 
-            work_next.queue_work             = queue_entry;
-            work_next.terminal_work          = terminal;
-            work_next.group_work             = group;
+            work_next.queue_work.record.packets = queue_entry.record.packets;
+            work_next.queue_work.record.bytes = queue_entry.record.bytes;
+            work_next.queue_work.waiting = queue_entry.waiting;
+            work_next.queue_work.record.deficit = queue_entry.record.deficit;
+            work_next.terminal_work.eligible = terminal.eligible;
+            work_next.terminal_work.backlogged = terminal.backlogged;
+            work_next.terminal_work.class_current_valid = terminal.class_current_valid;
+            work_next.terminal_work.class_pointer = terminal.class_pointer;
+            work_next.terminal_work.cells = terminal.cells;
+            work_next.terminal_work.deficit = terminal.deficit;
+            work_next.group_work.tokens = group.tokens;
+            work_next.group_work.current_valid = group.current_valid;
+            work_next.group_work.current = group.current;
+            work_next.group_work.pointer = group.pointer;
             work_next.queue_write_enable     = 1'b1;
             work_next.queue_write_address    = {beam, work.op_slot, work.op_class};
             work_next.terminal_write_enable  = 1'b1;
@@ -1321,7 +1349,7 @@ module engine_group_copy
         if (bitmap_after == '0)
           group.summary = group.summary & ~(16'd1 << work.op_slot[7:4]);
         work_next.bitmap_work = bitmap_after;
-        work_next.group_work  = group;
+        work_next.group_work.summary = group.summary;
         next.step             = SEQ_DEQUEUE_UNLINK_WRITE;
       end
 
@@ -1351,7 +1379,7 @@ module engine_group_copy
 
       SEQ_CLEAR_CLASS_WRITE: begin
         queue_entry.record.deficit    = '0;
-        work_next.queue_work          = queue_entry;
+        work_next.queue_work.record.deficit = queue_entry.record.deficit;
         work_next.queue_write_enable  = !work.double_queue;
         work_next.queue_write_address = {beam, work.op_slot, work.op_class_ended_id};
         next.step                     = SEQ_IDLE;
@@ -1370,7 +1398,7 @@ module engine_group_copy
 
       SEQ_CLEAR_TERMINAL_WRITE: begin
         terminal.deficit                 = '0;
-        work_next.terminal_work          = terminal;
+        work_next.terminal_work.deficit = terminal.deficit;
         work_next.terminal_write_enable  = !work.double_terminal;
         work_next.terminal_write_address = {beam, work.op_ended_slot};
         next.step                        = SEQ_IDLE;
@@ -1403,7 +1431,7 @@ module engine_group_copy
           group                          = work.group_work;
           work_next.bitmap_work          = work.bitmap_work | (16'd1 << work.activate_slot[3:0]);
           group.summary                  = group.summary | (16'd1 << work.activate_slot[7:4]);
-          work_next.group_work           = group;
+          work_next.group_work.summary = group.summary;
           post_active_set_next[work.activate_beam] = 1'b1;
           work_next.bitmap_write_enable  = 1'b1;
           work_next.bitmap_write_address = {work.activate_beam, work.activate_group, work.activate_slot[7:4]};
@@ -1507,8 +1535,11 @@ module engine_group_copy
       work_next.host_data    = host_request.write_data;
     end
 
-    // the group write data follows the working record, except for a refresh
-    work_next.group_write_data = refresh_write ? group : work_next.group_work;
+    // A refresh writes its own copy of the record, because the next group's read lands
+    // in the working record in the same cycle.
+    work_next.refresh_record        = work.group_work;
+    work_next.refresh_record.tokens = group_sum[36:0];
+    work_next.refresh_written       = refresh_write;
 
     // a link FIFO error at the pop takes the place of any other report
     if (link_error) begin
@@ -1520,7 +1551,7 @@ module engine_group_copy
     if (error_event) begin
       corrected_next[error_beam]   = error_single;
       uncorrected_next[error_beam] = !error_single;
-      error_address_next[error_beam*12 +: 12] = error_word;
+      error_address_next = error_word;
     end
 
     // gather the per-beam fields
@@ -1551,7 +1582,7 @@ module engine_group_copy
     next.link_write_outstanding = link_write_outstanding_next;
     work_next.corrected_pulse     = corrected_next;
     work_next.uncorrected_pulse   = uncorrected_next;
-    work_next.error_address       = error_address_next;
+    work_next.error_word          = error_address_next;
     work_next.refresh_event       = refresh_event_next;
     work_next.refresh_event_group = refresh_group_next;
     work_next.scrub_done          = scrub_done_next;
@@ -1662,10 +1693,25 @@ module engine_group_copy
       own <= next;
 `endif
 
-  // working registers need no reset, except the pulses and enables seen outside
+  // Working registers are loaded before use, so only the pulses and enables seen outside and
+  // the flags that steer the steps take a value at reset.
   always_ff @(posedge clock)
     if (reset_any) begin
       work                       <= work_next;
+      work.double_queue          <= 1'b0;
+      work.double_terminal       <= 1'b0;
+      work.double_group          <= 1'b0;
+      work.double_bitmap         <= 1'b0;
+      work.op_ended_valid        <= 1'b0;
+      work.op_class_ended        <= 1'b0;
+      work.op_terminal_fresh     <= 1'b0;
+      work.op_class_fresh        <= 1'b0;
+      work.op_committed          <= 1'b0;
+      work.op_failed             <= 1'b0;
+      work.group_fresh           <= 1'b0;
+      work.refresh_written       <= 1'b0;
+      work.link_head_single      <= 1'b0;
+      work.link_head_double      <= 1'b0;
       work.queue_write_enable    <= 1'b0;
       work.terminal_write_enable <= 1'b0;
       work.group_write_enable    <= 1'b0;
@@ -1673,7 +1719,7 @@ module engine_group_copy
       work.host_response         <= '0;
       work.corrected_pulse       <= '0;
       work.uncorrected_pulse     <= '0;
-      work.error_address         <= '0;
+      work.error_word            <= '0;
       work.refresh_event         <= '0;
       work.refresh_event_group   <= '0;
       work.scrub_done            <= '0;
@@ -1689,12 +1735,18 @@ module engine_group_copy
   assign state       = own;
   assign framer_pick = work.framer_pick;
 
-  assign dequeue            = work.dequeue;
+  // each lane's beam number is fixed
+  for (genvar k = 0; k < GROUP_BEAMS; k++) begin : lane
+    dequeue_t word;
+
+    assign word       = dequeue_t'(work.dequeue[k*$bits(dequeue_t) +: $bits(dequeue_t)]);
+    assign dequeue[k] = {BEAM_WIDTH'(FIRST_BEAM + k), word[$bits(dequeue_t)-BEAM_WIDTH-1:0]};
+  end
   assign link_write         = work.link_write;
   assign host_response      = work.host_response;
   assign corrected_pulse    = work.corrected_pulse;
   assign uncorrected_pulse  = work.uncorrected_pulse;
-  assign error_address      = work.error_address;
+  assign error_address      = work.error_word;
   assign refresh_event      = work.refresh_event;
   assign refresh_group      = work.refresh_event_group;
   assign scrub_done         = work.scrub_done;
@@ -1710,7 +1762,7 @@ module engine_group_copy
   assign terminal_read_address  = work.terminal_read_address;
   assign group_write_enable    = work.group_write_enable;
   assign group_write_address   = work.group_write_address;
-  assign group_write_data      = work.group_write_data;
+  assign group_write_data      = work.refresh_written ? work.refresh_record : work.group_work;
   assign group_read_address    = work.group_read_address;
   assign bitmap_write_enable   = work.bitmap_write_enable;
   assign bitmap_write_address  = work.bitmap_write_address;

@@ -19,6 +19,10 @@ lint_off -rule UNUSEDSIGNAL -file "*rtl/engine/engine_group_copy.sv" -match "*be
 lint_off -rule UNUSEDSIGNAL -file "*rtl/engine/engine_group_copy.sv" -match "*beam_burst*"
 lint_off -rule UNUSEDSIGNAL -file "*rtl/engine/engine_group_copy.sv" -match "*'word'*"
 
+// host writes go straight into the working records, so the record views leave those fields unread
+lint_off -rule UNUSEDSIGNAL -file "*rtl/engine/engine_group_copy.sv" -match "*'terminal'*"
+lint_off -rule UNUSEDSIGNAL -file "*rtl/engine/engine_group_copy.sv" -match "*'group'*"
+
 // the field decoder sees the whole local address
 lint_off -rule UNUSEDSIGNAL -file "*rtl/engine/engine_group_host_fields.sv"
 

@@ -72,11 +72,11 @@ package engine_pkg;
 
   // first set bit at or after start, circular, {found, index}
   function automatic logic [4:0] first_from(input logic [15:0] mask, input logic [3:0] start);
-    logic [15:0] rotated;
+    logic [15:0] upper;
     logic [4:0]  low;
-    rotated = 16'(({mask, mask} >> start));
-    low     = lowest_bit(rotated);
-    return {low[4], low[3:0] + start};
+    upper = mask & (16'hFFFF << start);
+    low   = lowest_bit((upper != '0) ? upper : mask);
+    return {low[4], low[4] ? low[3:0] : start};
   endfunction
 
   // class after c among 1..3

@@ -99,15 +99,31 @@ module buffer_arbiter
     link_item = '0;
     for (int b = 0; b < BEAMS; b++)
       link_item = link_item | (link_grants[b] ? link_write[b] : '0);
-    if (out_voted.write_grant)
+  end
+
+  // Read commands carry no data, and the own pointer of a link word is the
+  // command's pointer, so the data word needs only the write sources.
+  logic        write_pick, cells_pick, link_pick;
+  link_word_t  link_word;
+
+  assign write_pick = out_voted.write_grant;
+  assign cells_pick = out_voted.cells_grant;
+  assign link_pick  = link_grants != '0;
+  assign link_word  = make_link(1'b1, 1'b1, link_item.next_length, link_item.next, link_item.tail);
+
+  always_comb begin
+    if (write_pick)
       granted = write_command;
-    else if (out_voted.cells_grant)
+    else if (cells_pick)
       granted = cells_command;
-    else if (link_grants != '0)
-      granted = make_command(1'b1, link_item.tail, LINK_OFFSET, 4'd3,
-                             64'(make_link(1'b1, 1'b1, link_item.next_length, link_item.next, link_item.tail)));
+    else if (link_pick)
+      granted = make_command(1'b1, link_item.tail, LINK_OFFSET, 4'd3, '0);
     else
       granted = read_command;
+
+    granted.data = write_pick ? write_command.data : cells_pick ? cells_command.data : 64'(link_word);
+    granted.data[$bits(cell_pointer_t)-1:0] = write_pick ? write_command.data[$bits(cell_pointer_t)-1:0]
+                                                         : granted.pointer;
   end
 
   always_ff @(posedge clk) begin

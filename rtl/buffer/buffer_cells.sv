@@ -63,7 +63,7 @@ module buffer_cells
     logic [CACHE_ADDR_WIDTH:0] cache_level;
     logic [15:0]   list_count0;
     logic [15:0]   list_count1;
-    logic [15:0]   never_used;
+    logic [15:0]   never_used_left;
     logic          audit_done;
     logic [17:0]   audit_difference;
     logic          cache_corrected;
@@ -80,7 +80,7 @@ module buffer_cells
   cell_pointer_t  cache_word;
   logic           cache_single, cache_double;
   logic [CHECK+19:0] cache_late;
-  logic [CACHE_ADDR_WIDTH-1:0] cache_late_address;
+  logic [CACHE_ADDR_WIDTH-1:0] cache_late_address, cache_done_address;
 
   assign peers = {state_c, state_b, state_a};
 
@@ -98,7 +98,7 @@ module buffer_cells
     .request_grant, .link_valid, .link_result,
     .scrub_request, .total_charge, .pending_cells, .freeing_cells,
     .cache_level(out_a.cache_level), .list_count0(out_a.list_count0), .list_count1(out_a.list_count1),
-    .never_used(out_a.never_used), .audit_done(out_a.audit_done),
+    .never_used_left(out_a.never_used_left), .audit_done(out_a.audit_done),
     .audit_difference(out_a.audit_difference),
     .cache_corrected(out_a.cache_corrected), .cache_uncorrected(out_a.cache_uncorrected),
     .list_broken(out_a.list_broken), .list_broken_cell(out_a.list_broken_cell)
@@ -117,7 +117,7 @@ module buffer_cells
     .request_grant, .link_valid, .link_result,
     .scrub_request, .total_charge, .pending_cells, .freeing_cells,
     .cache_level(out_b.cache_level), .list_count0(out_b.list_count0), .list_count1(out_b.list_count1),
-    .never_used(out_b.never_used), .audit_done(out_b.audit_done),
+    .never_used_left(out_b.never_used_left), .audit_done(out_b.audit_done),
     .audit_difference(out_b.audit_difference),
     .cache_corrected(out_b.cache_corrected), .cache_uncorrected(out_b.cache_uncorrected),
     .list_broken(out_b.list_broken), .list_broken_cell(out_b.list_broken_cell)
@@ -136,7 +136,7 @@ module buffer_cells
     .request_grant, .link_valid, .link_result,
     .scrub_request, .total_charge, .pending_cells, .freeing_cells,
     .cache_level(out_c.cache_level), .list_count0(out_c.list_count0), .list_count1(out_c.list_count1),
-    .never_used(out_c.never_used), .audit_done(out_c.audit_done),
+    .never_used_left(out_c.never_used_left), .audit_done(out_c.audit_done),
     .audit_difference(out_c.audit_difference),
     .cache_corrected(out_c.cache_corrected), .cache_uncorrected(out_c.cache_uncorrected),
     .list_broken(out_c.list_broken), .list_broken_cell(out_c.list_broken_cell)
@@ -153,7 +153,7 @@ module buffer_cells
   assign cache_level     = out_voted.cache_level;
   assign list_count0     = out_voted.list_count0;
   assign list_count1     = out_voted.list_count1;
-  assign never_used_left = 16'(CELL_COUNT) - out_voted.never_used;
+  assign never_used_left = out_voted.never_used_left;
 
   // spill writes a link to the old list head, a chase reads the head's link copies
   always_comb begin
@@ -185,16 +185,25 @@ module buffer_cells
   end
 
   // error reports leave through a register
+  logic                  broken_late;
+  logic [CELL_WIDTH-1:0] broken_cell;
+
   always_ff @(posedge clk) begin
     cache_corrected     <= out_voted.cache_corrected && !reset;
     cache_uncorrected   <= out_voted.cache_uncorrected && !reset;
-    list_broken         <= out_voted.list_broken && !reset;
-    list_broken_address <= slot_address(out_voted.list_broken_cell, LINK_OFFSET);
-    cache_error_address <= cache_late_address;
+    // the broken list's address is formed a cycle after the report, off the link result path
+    broken_late         <= out_voted.list_broken && !reset;
+    broken_cell         <= out_voted.list_broken_cell;
+    list_broken         <= broken_late && !reset;
+    list_broken_address <= slot_address(broken_cell, LINK_OFFSET);
+    cache_done_address  <= cache_late_address;
+    cache_error_address <= cache_done_address;
   end
 
   // cache RAM, check bits folded over the entry address
-  logic [CHECK+19:0] cache_ram [CACHE_DEPTH];
+  // Reads wait for writes to land and the scrub slot holds off writes, so no
+  // read meets a write to the same entry and the collision bypass is left out.
+  (* no_rw_check *) logic [CHECK+19:0] cache_ram [CACHE_DEPTH];
   logic [CHECK+19:0] cache_raw;
   logic [CACHE_ADDR_WIDTH-1:0] cache_raw_address;
   logic [CHECK-1:0]  cache_write_check;

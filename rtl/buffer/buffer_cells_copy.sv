@@ -56,7 +56,7 @@ module buffer_cells_copy
   output logic [CACHE_ADDR_WIDTH:0] cache_level,
   output logic [15:0]   list_count0,
   output logic [15:0]   list_count1,
-  output logic [15:0]   never_used,
+  output logic [15:0]   never_used_left,
   output logic          audit_done,
   output logic [17:0]   audit_difference,
   output logic          cache_corrected,
@@ -101,9 +101,10 @@ module buffer_cells_copy
   // Cell words, the read pipeline and the audit terms are loaded from the
   // cache RAM or from voted state and only written out, so they are held
   // per copy and outvoted at the ports.
-  cell_pointer_t       spare, spill_cell, scrub_word;
+  cell_pointer_t       spare, spill_cell, scrub_word, decoded_word;
+  logic                decoded_single, decoded_double;
   cell_pointer_t [1:0] hold_cell;
-  logic [1:0]          fetch, fetch_late;
+  logic [1:0]          fetch, fetch_late, fetch_done;
   logic                scrub_occupied, urgent;
 
   logic [CACHE_ADDR_WIDTH:0] level;
@@ -111,7 +112,7 @@ module buffer_cells_copy
   logic scrub_start, scrub_blocks_write, read_port_free;
   logic spare_from_never, spare_fetch, spill_fetch;
   logic hold_write0, hold_write1, free_write;
-  logic [1:0] chase_wants, chase_grant, result_for;
+  logic [1:0] chase_wants, chase_grant, result_for, count_down, count_clear;
   logic spill_wants, spill_grant, chase_list;
 
   // The cache level feeds most decisions, so each copy keeps it in its own
@@ -119,20 +120,27 @@ module buffer_cells_copy
   always_ff @(posedge clk)
     level <= next.write_pointer - next.read_pointer;
 
-  assign written = voted.written_pointer != voted.read_pointer;
+  // An entry is readable once its write has landed, a cycle after the
+  // write pointer moved past it.
+  assign written = level != (CACHE_ADDR_WIDTH+1)'(voted.wrote);
 
   // scrub slot owns both ports from its read to its write-back
-  // the cache RAM answers two cycles after its read, one read at a time
+  // A spare or spill word is used from this copy's register three cycles
+  // after its read, one read at a time. The scrub takes its word straight
+  // from the decoder two cycles after the read, because it only stores it,
+  // and so keeps its slot at four cycles.
   // cache writes land a cycle after they are decided, so a scrub waits for them
   assign scrub_start        = voted.scrub_pending && fetch == FETCH_NONE && fetch_late == FETCH_NONE
-                              && voted.scrub_phase == 2'd0 && voted.written_pointer == voted.write_pointer;
+                              && voted.scrub_phase == 2'd0 && !voted.wrote;
   assign scrub_blocks_write = scrub_start || voted.scrub_phase != 2'd0;
-  assign read_port_free     = fetch == FETCH_NONE && fetch_late == FETCH_NONE && !scrub_start
+  assign read_port_free     = fetch == FETCH_NONE && fetch_late == FETCH_NONE && fetch_done == FETCH_NONE
+                              && !scrub_start
                               && voted.scrub_phase == 2'd0;
 
   // spare cell source: the cache first, never-used cells when it is empty
   assign spare_fetch      = !voted.spare_valid && read_port_free && !reset && written;
   assign spare_from_never = !voted.spare_valid && fetch != FETCH_SPARE && fetch_late != FETCH_SPARE
+                            && fetch_done != FETCH_SPARE
                             && !reset && level == '0
                             && voted.never_used != 16'(CELL_COUNT);
   assign spill_fetch      = voted.spilling && !voted.spill_valid && read_port_free && !spare_fetch
@@ -191,6 +199,14 @@ module buffer_cells_copy
   assign result_for[0] = link_valid && link_result.requester == REQUESTER_LIST0 && chase_now[0] == CHASE_WAIT;
   assign result_for[1] = link_valid && link_result.requester == REQUESTER_LIST1 && chase_now[1] == CHASE_WAIT;
 
+  // The single decoder's answer is registered in each copy before it steers
+  // anything, so the decode and the copy's next state are not in series.
+  always_ff @(posedge clk) begin
+    decoded_word   <= cache_word;
+    decoded_single <= cache_single;
+    decoded_double <= cache_double;
+  end
+
   // working registers
   always_ff @(posedge clk) begin
     if (scrub_start)
@@ -202,13 +218,14 @@ module buffer_cells_copy
     else
       fetch <= FETCH_NONE;
     fetch_late <= fetch;
+    fetch_done <= fetch_late;
 
     if (spare_from_never)
       spare <= make_pointer('0, voted.never_used);
-    else if (fetch_late == FETCH_SPARE)
-      spare <= make_pointer(cache_word.tag + 1'b1, cache_word.index);
-    if (fetch_late == FETCH_SPILL)
-      spill_cell <= cache_word;
+    else if (fetch_done == FETCH_SPARE)
+      spare <= make_pointer(decoded_word.tag + 1'b1, decoded_word.index);
+    if (fetch_done == FETCH_SPILL)
+      spill_cell <= decoded_word;
     if (fetch_late == FETCH_SCRUB)
       scrub_word <= cache_word;
     if (scrub_start)
@@ -224,6 +241,7 @@ module buffer_cells_copy
     if (reset) begin
       fetch      <= FETCH_NONE;
       fetch_late <= FETCH_NONE;
+      fetch_done <= FETCH_NONE;
       urgent     <= 1'b0;
     end
   end
@@ -232,14 +250,14 @@ module buffer_cells_copy
   always_comb begin
     cache_corrected   = 1'b0;
     cache_uncorrected = 1'b0;
-    case (fetch_late)
+    case (fetch_done)
       FETCH_SPARE, FETCH_SPILL: begin
-        cache_corrected   = cache_single;
-        cache_uncorrected = cache_double;
+        cache_corrected   = decoded_single;
+        cache_uncorrected = decoded_double;
       end
       FETCH_SCRUB: begin
-        cache_corrected   = cache_single && scrub_occupied;
-        cache_uncorrected = cache_double && scrub_occupied;
+        cache_corrected   = decoded_single && scrub_occupied;
+        cache_uncorrected = decoded_double && scrub_occupied;
       end
       default: ;
     endcase
@@ -264,9 +282,9 @@ module buffer_cells_copy
       next.spare_valid = 1'b1;
       next.never_used  = voted.never_used + 1'b1;
     end
-    if (fetch_late == FETCH_SPARE && !cache_double)
+    if (fetch_done == FETCH_SPARE && !decoded_double)
       next.spare_valid = 1'b1;
-    if (fetch_late == FETCH_SPILL && !cache_double)
+    if (fetch_done == FETCH_SPILL && !decoded_double)
       next.spill_valid = 1'b1;
 
     // cache reads and the scrub slot
@@ -290,8 +308,8 @@ module buffer_cells_copy
       next.scrub_pending = 1'b1;
 
     // cache writes
-    next.written_pointer = voted.write_pointer;
-    if (cache_write && voted.scrub_phase != 2'd3)
+    next.wrote = cache_write && voted.scrub_phase != 2'd3;
+    if (next.wrote)
       next.write_pointer = voted.write_pointer + 1'b1;
     if (hold_write0)
       hold_valid_next[0] = 1'b0;
@@ -309,13 +327,14 @@ module buffer_cells_copy
 
     // spill onto alternating lists
     if (spill_grant) begin
-      next.spill_valid             = 1'b0;
-      head_next[voted.spill_list]  = spill_cell;
-      count_next[voted.spill_list] = count_now[voted.spill_list] + 1'b1;
-      next.spill_list              = !voted.spill_list;
+      next.spill_valid            = 1'b0;
+      head_next[voted.spill_list] = spill_cell;
+      next.spill_list             = !voted.spill_list;
     end
 
     // chase each list
+    count_down  = '0;
+    count_clear = '0;
     for (int k = 0; k < FREE_LISTS; k++) begin
       case (chase_now[k])
         CHASE_IDLE:
@@ -342,13 +361,19 @@ module buffer_cells_copy
                          && !link_result.value.next_starts_packet) begin
               hold_valid_next[k] = 1'b1;
               head_next[k]       = link_result.value.next;
-              count_next[k]      = count_now[k] - 1'b1;
+              count_down[k]      = 1'b1;
             end else begin
-              count_next[k] = '0;
-              list_broken   = 1'b1;
+              count_clear[k] = 1'b1;
+              list_broken    = 1'b1;
             end
           end
       endcase
+
+      // one adder per list counts a spill up and a refilled cell down
+      if (count_clear[k])
+        count_next[k] = '0;
+      else if (count_down[k] || (spill_grant && voted.spill_list == 1'(k)))
+        count_next[k] = count_now[k] + (count_down[k] ? 16'hFFFF : 16'd1);
     end
 
     next.head        = head_next;
@@ -369,7 +394,9 @@ module buffer_cells_copy
   // audit terms, signed so that a healthy store sums to zero
   logic [AUDIT_TERMS-1:0][17:0] terms;
   logic [17:0]                  sum, term;
-  logic [2:0]                   held, term_index;
+  logic [2:0]                   term_index;
+  logic [3:0]                   held;
+  logic                         free_late;
   logic                         subtract_term;
 
   // never-used, pending and freeing cells count against the others
@@ -377,17 +404,20 @@ module buffer_cells_copy
   assign term          = terms[term_index];
   assign subtract_term = term_index == 3'd1 || term_index == 3'd6 || term_index == 3'd7;
 
-  assign held = 3'(voted.spare_valid) + 3'(fetch == FETCH_SPARE || fetch == FETCH_SPILL)
-                + 3'(fetch_late == FETCH_SPARE || fetch_late == FETCH_SPILL)
-                + 3'(voted.spill_valid) + 3'(hold_valid_now[0]) + 3'(hold_valid_now[1]);
+  // a cell freed last cycle is in the cache but not yet counted as freeing
+  assign held = 4'(voted.spare_valid) + 4'(fetch == FETCH_SPARE || fetch == FETCH_SPILL)
+                + 4'(fetch_late == FETCH_SPARE || fetch_late == FETCH_SPILL)
+                + 4'(fetch_done == FETCH_SPARE || fetch_done == FETCH_SPILL)
+                + 4'(voted.spill_valid) + 4'(hold_valid_now[0]) + 4'(hold_valid_now[1]) - 4'(free_late);
 
   always_ff @(posedge clk) begin
+    free_late <= free_write && !reset;
     if (voted.audit_step == 4'd1) begin
       terms[0] <= 18'(level);
       terms[1] <= 18'(voted.never_used);
       terms[2] <= 18'(count_now[0]);
       terms[3] <= 18'(count_now[1]);
-      terms[4] <= 18'(held);
+      terms[4] <= {{14{held[3]}}, held};
       terms[5] <= 18'(total_charge);
       terms[6] <= 18'(pending_cells);
       terms[7] <= 18'(freeing_cells);
@@ -401,7 +431,8 @@ module buffer_cells_copy
   assign cache_level      = level;
   assign list_count0      = count_now[0];
   assign list_count1      = count_now[1];
-  assign never_used       = voted.never_used;
+  always_ff @(posedge clk)
+    never_used_left <= 16'(CELL_COUNT) - next.never_used;
 
   // The arbiter decides on these flags, so they are registered from the
   // next state and match the state they describe.

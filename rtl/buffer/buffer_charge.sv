@@ -32,6 +32,7 @@ module buffer_charge
   input  logic                  scrub_request,
   output logic [15:0]           read_value,
   output logic [15:0]           total_charge,
+  output logic [15:0]           free_cells,
   output logic [15:0]           pending_cells,
   output logic [15:0]           freeing_cells,
   output logic                  corrected_pulse,
@@ -54,6 +55,7 @@ module buffer_charge
     charge_word_t          ram_write_word;
     logic [15:0]           read_value;
     logic [15:0]           uncharged_cells;
+    logic [15:0]           charged_cells;
     logic [15:0]           pending_cells;
     logic [15:0]           freeing_cells;
   } outputs_t;
@@ -75,7 +77,8 @@ module buffer_charge
     .host_request, .allocate_strobe, .free_strobe, .scrub_request,
     .ram_read_beam(out_a.ram_read_beam), .ram_check(out_a.ram_check), .ram_word,
     .ram_write(out_a.ram_write), .ram_write_beam(out_a.ram_write_beam), .ram_write_word(out_a.ram_write_word),
-    .read_value(out_a.read_value), .uncharged_cells(out_a.uncharged_cells), .pending_cells(out_a.pending_cells),
+    .read_value(out_a.read_value), .uncharged_cells(out_a.uncharged_cells), .charged_cells(out_a.charged_cells),
+    .pending_cells(out_a.pending_cells),
     .freeing_cells(out_a.freeing_cells)
   );
   (* keep_hierarchy *) buffer_charge_copy #(.CELL_COUNT(CELL_COUNT)) copy_b (
@@ -88,7 +91,8 @@ module buffer_charge
     .host_request, .allocate_strobe, .free_strobe, .scrub_request,
     .ram_read_beam(out_b.ram_read_beam), .ram_check(out_b.ram_check), .ram_word,
     .ram_write(out_b.ram_write), .ram_write_beam(out_b.ram_write_beam), .ram_write_word(out_b.ram_write_word),
-    .read_value(out_b.read_value), .uncharged_cells(out_b.uncharged_cells), .pending_cells(out_b.pending_cells),
+    .read_value(out_b.read_value), .uncharged_cells(out_b.uncharged_cells), .charged_cells(out_b.charged_cells),
+    .pending_cells(out_b.pending_cells),
     .freeing_cells(out_b.freeing_cells)
   );
   (* keep_hierarchy *) buffer_charge_copy #(.CELL_COUNT(CELL_COUNT)) copy_c (
@@ -101,7 +105,8 @@ module buffer_charge
     .host_request, .allocate_strobe, .free_strobe, .scrub_request,
     .ram_read_beam(out_c.ram_read_beam), .ram_check(out_c.ram_check), .ram_word,
     .ram_write(out_c.ram_write), .ram_write_beam(out_c.ram_write_beam), .ram_write_word(out_c.ram_write_word),
-    .read_value(out_c.read_value), .uncharged_cells(out_c.uncharged_cells), .pending_cells(out_c.pending_cells),
+    .read_value(out_c.read_value), .uncharged_cells(out_c.uncharged_cells), .charged_cells(out_c.charged_cells),
+    .pending_cells(out_c.pending_cells),
     .freeing_cells(out_c.freeing_cells)
   );
 
@@ -114,7 +119,8 @@ module buffer_charge
   assign free_packet_ready = out_voted.free_packet_ready;
   assign move_ready        = out_voted.move_ready;
   assign read_value        = out_voted.read_value;
-  assign total_charge      = 16'(CELL_COUNT) - out_voted.uncharged_cells;
+  assign total_charge      = out_voted.charged_cells;
+  assign free_cells        = out_voted.uncharged_cells;
   assign pending_cells     = out_voted.pending_cells;
   assign freeing_cells     = out_voted.freeing_cells;
 

@@ -52,6 +52,7 @@ module buffer_charge_copy
 
   output logic [15:0]           read_value,
   output logic [15:0]           uncharged_cells,
+  output logic [15:0]           charged_cells,
   output logic [15:0]           pending_cells,
   output logic [15:0]           freeing_cells
 );
@@ -75,10 +76,10 @@ module buffer_charge_copy
   // read, so they are held per copy and outvoted at the RAM write port.
   charge_kind_t                kind;
   logic [BEAM_WIDTH-1:0]       beam;
-  logic [15:0]                 amount;
+  logic [15:0]                 amount, amount_less, freed_less;
   logic [CELL_COUNT_WIDTH-1:0] freed;
   logic [15:0]                 charge, reserve, maximum;
-  logic signed [17:0]          max_room, over, charge_sum, moved, max_left, uncharged_after, delta, shared_after;
+  logic signed [17:0]          max_room, over, charge_sum, moved, max_left, uncharged_after, shared_after;
   /* verilator lint_off UNUSEDSIGNAL */
   logic [17:0]                 charge_after;
   /* verilator lint_on UNUSEDSIGNAL */
@@ -109,16 +110,19 @@ module buffer_charge_copy
   // second step, the part above the reserve after the operation
   // A reserve change compares the part below the reserve before and after
   // on the same adder, because it moves no cells.
-  logic signed [17:0] moved_x, moved_y, moved_sum, left_sum, delta_add, delta_sub;
+  logic signed [17:0] moved_x, moved_y, moved_sum, left_sum, delta_add, delta_sub, delta;
 
   assign moved_x   = reserve_kind ? (charge_sum < 0 ? charge_sum : '0) : over;
   assign moved_y   = reserve_kind ? -(over < 0 ? over : '0) : amount_signed;
   assign moved_sum = moved_x + moved_y;
   assign left_sum  = max_room - 18'(amount);
 
-  // cells that enter or leave the shared pool, from the part above the reserve before and after
-  assign delta_add = over >= 0 ? 18'(amount) : (moved_sum > 0 ? moved_sum : '0);
-  assign delta_sub = over <= 0 ? '0 : (moved_sum >= 0 ? 18'(amount) : over);
+  // third step, cells that enter or leave the shared pool, from the part
+  // above the reserve before and after
+  // The sign bits alone choose, because over and the moved sum differ by the amount.
+  assign delta_add = !over[17] ? 18'(amount) : (moved[17] ? '0 : moved);
+  assign delta_sub = over[17] ? '0 : (moved[17] ? over : 18'(amount));
+  assign delta     = reserve_kind ? moved : adding ? delta_add : subtracting ? delta_sub : '0;
 
   // one operation at a time, after the RAM is filled
   // the idle flag is this copy's own register, taken from its next state
@@ -127,11 +131,26 @@ module buffer_charge_copy
   always_ff @(posedge clk)
     idle_local <= next.stage == '0 && next.initialized;
 
-  assign idle              = idle_local && !reset;
-  assign admit_ready       = idle;
-  assign release_ready     = admit_ready && !admit_valid;
-  assign free_packet_ready = release_ready && !release_valid;
-  assign move_ready        = free_packet_ready && !free_packet_valid && !voted.move_pending;
+  assign idle = idle_local && !reset;
+
+  // Each ready leaves from a register a cycle after its request started an
+  // operation, so no requester's valid reaches another requester's ready.
+  // The requester holds its request meanwhile, and the operation runs for
+  // more than one cycle, so it is taken exactly once.
+  logic start_admit, start_release, start_free, start_move;
+
+  assign start_admit   = idle && admit_valid;
+  assign start_release = idle && !admit_valid && release_valid;
+  assign start_free    = idle && !admit_valid && !release_valid && free_packet_valid;
+  assign start_move    = idle && !admit_valid && !release_valid && !free_packet_valid && !voted.move_pending
+                         && move_valid;
+
+  always_ff @(posedge clk) begin
+    admit_ready       <= start_admit && !reset;
+    release_ready     <= start_release && !reset;
+    free_packet_ready <= start_free && !reset;
+    move_ready        <= start_move && !reset;
+  end
 
   assign host_write = host_request.valid && host_request.write
                       && host_request.address[23:20] == REGION_BUFFER
@@ -214,8 +233,10 @@ module buffer_charge_copy
     if (start) begin
       kind   <= start_kind;
       beam   <= start_beam;
-      amount <= start_amount;
-      freed  <= free_packet_freed;
+      amount      <= start_amount;
+      amount_less <= start_amount - 1'b1;
+      freed       <= free_packet_freed;
+      freed_less  <= 16'(free_packet_freed) - 1'b1;
     end
 
     // read the beam's word
@@ -234,12 +255,8 @@ module buffer_charge_copy
     end
     if (stage_local[MOVED]) begin
       max_left     <= left_sum;
-      moved        <= reserve_kind ? charge_sum : moved_sum;
+      moved        <= moved_sum;
       charge_after <= !adding && !subtracting ? 18'(charge) : charge_sum;
-      if (reserve_kind)
-        delta <= moved_sum;
-      else
-        delta <= adding ? delta_add : (subtracting ? delta_sub : '0);
     end
     if (stage_local[SHARED])
       shared_after <= adding ? voted.shared_room - delta : voted.shared_room + delta;
@@ -254,7 +271,7 @@ module buffer_charge_copy
       read_select <= host_request.address[5:4];
       read_beam   <= host_request.address[2:0];
     end
-    if (move_valid && move_ready) begin
+    if (start_move) begin
       move_beam   <= move.to_beam;
       move_amount <= move.cells;
     end
@@ -277,6 +294,24 @@ module buffer_charge_copy
     result_valid    <= voted.stage[COMMIT] && admit_kind && !reset;
     result_admitted <= admitted;
   end
+
+  logic        pending_add, pending_subtract, pending_carry, freeing_subtract, freeing_carry, free_late;
+  logic [15:0] pending_operand, freeing_operand;
+
+  assign pending_add      = voted.stage[COMMIT] && admit_kind && admitted;
+  assign pending_subtract = voted.stage[COMMIT] && kind == CHARGE_RELEASE;
+  assign pending_operand  = pending_add ? (allocate_strobe ? amount_less : amount)
+                          : pending_subtract ? ~amount : {16{allocate_strobe}};
+  assign pending_carry    = pending_subtract && !allocate_strobe;
+  assign freeing_subtract = voted.stage[COMMIT] && kind == CHARGE_FREE;
+  assign freeing_operand  = freeing_subtract ? ~(free_late ? freed_less : 16'(freed)) : '0;
+  assign freeing_carry    = freeing_subtract || free_late;
+
+  // The free strobe crosses from the cell paths through a register, so it
+  // counts a cycle after the cell entered the cache. The audit counts the
+  // cell in between.
+  always_ff @(posedge clk)
+    free_late <= free_strobe && !reset;
 
   always_comb begin
     next = voted;
@@ -314,17 +349,14 @@ module buffer_charge_copy
         CHARGE_ADMIT:
           if (admitted) begin
             next.uncharged   = 16'(uncharged_after);
-            next.pending     = voted.pending + amount;
             next.shared_room = shared_after;
           end
         CHARGE_RELEASE: begin
           next.uncharged   = 16'(uncharged_after);
-          next.pending     = voted.pending - amount;
           next.shared_room = shared_after;
         end
         CHARGE_FREE: begin
           next.uncharged   = 16'(uncharged_after);
-          next.freeing     = voted.freeing - 16'(freed);
           next.shared_room = shared_after;
         end
         CHARGE_SUBTRACT, CHARGE_ADD, CHARGE_RESERVE:
@@ -333,11 +365,10 @@ module buffer_charge_copy
       endcase
     end
 
-    // strobes from the cell paths
-    if (allocate_strobe)
-      next.pending = next.pending - 1'b1;
-    if (free_strobe)
-      next.freeing = next.freeing + 1'b1;
+    // The commit and the strobes from the cell paths share one adder per
+    // count, the amount less one standing in when both meet.
+    next.pending = voted.pending + pending_operand + 16'(pending_carry);
+    next.freeing = voted.freeing + freeing_operand + 16'(freeing_carry);
 
     if (host_write)
       next.host_pending = 1'b1;
@@ -356,7 +387,13 @@ module buffer_charge_copy
   always_ff @(posedge clk)
     state <= next;
 
-  assign uncharged_cells = voted.uncharged;
+  // The counts leave from this copy's own registers, taken from its next
+  // state, so no voter or subtraction stands in front of their readers.
+  always_ff @(posedge clk) begin
+    uncharged_cells <= next.uncharged;
+    charged_cells   <= 16'(CELL_COUNT) - next.uncharged;
+  end
+
   assign pending_cells   = voted.pending;
   assign freeing_cells   = voted.freeing;
 endmodule

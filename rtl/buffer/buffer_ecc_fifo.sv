@@ -19,15 +19,15 @@ module buffer_ecc_fifo #(
   output logic [ADDR_WIDTH-1:0] error_address
 );
   localparam int CHECK = secded_pkg::check_width(WIDTH + ADDR_WIDTH);
-  localparam int W     = 2 * ADDR_WIDTH + 4;
+  localparam int W     = 2 * ADDR_WIDTH + 5;
 
   logic [W-1:0] state_a, state_b, state_c;
   logic [3*W-1:0] peers;
-  logic [2:0] write_ready_copy, write_room_copy, ram_write_copy, ram_read_copy, load_copy, read_valid_copy;
+  logic [2:0] write_ready_copy, write_room_copy, ram_write_copy, ram_read_copy, late_copy, load_copy, read_valid_copy;
   logic [ADDR_WIDTH-1:0] write_address_copy [3];
   logic [ADDR_WIDTH-1:0] read_address_copy [3];
   logic [ADDR_WIDTH-1:0] ram_write_address, ram_read_address;
-  logic ram_write, ram_read, load_decoded;
+  logic ram_write, ram_read, load_late, load_decoded;
 
   assign peers = {state_c, state_b, state_a};
 
@@ -35,41 +35,43 @@ module buffer_ecc_fifo #(
     .clk, .reset, .peers, .state(state_a), .write_valid, .read_ready,
     .write_ready(write_ready_copy[0]), .write_room(write_room_copy[0]), .ram_write(ram_write_copy[0]),
     .ram_write_address(write_address_copy[0]), .ram_read(ram_read_copy[0]),
-    .ram_read_address(read_address_copy[0]), .load_decoded(load_copy[0]),
+    .ram_read_address(read_address_copy[0]), .load_late(late_copy[0]), .load_decoded(load_copy[0]),
     .read_valid(read_valid_copy[0])
   );
   (* keep_hierarchy *) buffer_fifo_control_copy #(.ADDR_WIDTH(ADDR_WIDTH), .ROOM(ROOM)) copy_b (
     .clk, .reset, .peers, .state(state_b), .write_valid, .read_ready,
     .write_ready(write_ready_copy[1]), .write_room(write_room_copy[1]), .ram_write(ram_write_copy[1]),
     .ram_write_address(write_address_copy[1]), .ram_read(ram_read_copy[1]),
-    .ram_read_address(read_address_copy[1]), .load_decoded(load_copy[1]),
+    .ram_read_address(read_address_copy[1]), .load_late(late_copy[1]), .load_decoded(load_copy[1]),
     .read_valid(read_valid_copy[1])
   );
   (* keep_hierarchy *) buffer_fifo_control_copy #(.ADDR_WIDTH(ADDR_WIDTH), .ROOM(ROOM)) copy_c (
     .clk, .reset, .peers, .state(state_c), .write_valid, .read_ready,
     .write_ready(write_ready_copy[2]), .write_room(write_room_copy[2]), .ram_write(ram_write_copy[2]),
     .ram_write_address(write_address_copy[2]), .ram_read(ram_read_copy[2]),
-    .ram_read_address(read_address_copy[2]), .load_decoded(load_copy[2]),
+    .ram_read_address(read_address_copy[2]), .load_late(late_copy[2]), .load_decoded(load_copy[2]),
     .read_valid(read_valid_copy[2])
   );
 
   // vote every port
-  tmr_vote #(.WIDTH(6 + 2*ADDR_WIDTH)) port_voter (
-    .a({write_room_copy[0], write_ready_copy[0], ram_write_copy[0], ram_read_copy[0], load_copy[0], read_valid_copy[0],
-        write_address_copy[0], read_address_copy[0]}),
-    .b({write_room_copy[1], write_ready_copy[1], ram_write_copy[1], ram_read_copy[1], load_copy[1], read_valid_copy[1],
-        write_address_copy[1], read_address_copy[1]}),
-    .c({write_room_copy[2], write_ready_copy[2], ram_write_copy[2], ram_read_copy[2], load_copy[2], read_valid_copy[2],
-        write_address_copy[2], read_address_copy[2]}),
-    .voted({write_room, write_ready, ram_write, ram_read, load_decoded, read_valid,
+  tmr_vote #(.WIDTH(7 + 2*ADDR_WIDTH)) port_voter (
+    .a({write_room_copy[0], write_ready_copy[0], ram_write_copy[0], ram_read_copy[0], late_copy[0], load_copy[0],
+        read_valid_copy[0], write_address_copy[0], read_address_copy[0]}),
+    .b({write_room_copy[1], write_ready_copy[1], ram_write_copy[1], ram_read_copy[1], late_copy[1], load_copy[1],
+        read_valid_copy[1], write_address_copy[1], read_address_copy[1]}),
+    .c({write_room_copy[2], write_ready_copy[2], ram_write_copy[2], ram_read_copy[2], late_copy[2], load_copy[2],
+        read_valid_copy[2], write_address_copy[2], read_address_copy[2]}),
+    .voted({write_room, write_ready, ram_write, ram_read, load_late, load_decoded, read_valid,
             ram_write_address, ram_read_address})
   );
 
-  // storage with address folded into the check bits
-  logic [CHECK+WIDTH-1:0] storage [1 << ADDR_WIDTH];
+  // storage with address folded into the check bits, in block RAM
+  // A word is read only after its write has landed, so no read meets a
+  // write to the same address and the collision bypass is left out.
+  (* ram_style = "block", no_rw_check *) logic [CHECK+WIDTH-1:0] storage [1 << ADDR_WIDTH];
   logic [CHECK-1:0]       write_check;
-  logic [CHECK+WIDTH-1:0] raw_word;
-  logic [ADDR_WIDTH-1:0]  raw_address;
+  logic [CHECK+WIDTH-1:0] raw_word, late_word;
+  logic [ADDR_WIDTH-1:0]  raw_address, late_address;
   logic [WIDTH-1:0]       corrected;
   logic                   single_error, double_error;
 
@@ -88,9 +90,16 @@ module buffer_ecc_fifo #(
       raw_address <= ram_read_address;
     end
 
+  // a fabric register after the block RAM keeps its slow output off the decode path
+  always_ff @(posedge clk)
+    if (load_late) begin
+      late_word    <= raw_word;
+      late_address <= raw_address;
+    end
+
   secded_decode #(.DATA_WIDTH(WIDTH), .EXTRA_WIDTH(ADDR_WIDTH)) decoder (
-    .message     ({raw_address, raw_word[WIDTH-1:0]}),
-    .check       (raw_word[CHECK+WIDTH-1:WIDTH]),
+    .message     ({late_address, late_word[WIDTH-1:0]}),
+    .check       (late_word[CHECK+WIDTH-1:WIDTH]),
     .corrected   (corrected),
     .single_error(single_error),
     .double_error(double_error)
@@ -104,7 +113,7 @@ module buffer_ecc_fifo #(
       read_data         <= corrected;
       corrected_pulse   <= single_error;
       uncorrected_pulse <= double_error;
-      error_address     <= raw_address;
+      error_address     <= late_address;
     end
     if (reset) begin
       corrected_pulse   <= 1'b0;

@@ -3,12 +3,13 @@
 (* keep_hierarchy *)
 module buffer_fifo_control_copy #(
   parameter int ADDR_WIDTH = 4,
-  parameter int ROOM       = 1
+  parameter int ROOM       = 1,
+  parameter int W          = 2 * ADDR_WIDTH + 5
 ) (
   input  logic                    clk,
   input  logic                    reset,
-  input  logic [3*(2*ADDR_WIDTH+4)-1:0] peers,
-  output logic [2*ADDR_WIDTH+3:0] state,
+  input  logic [3*W-1:0]          peers,
+  output logic [W-1:0]            state,
   input  logic                    write_valid,
   input  logic                    read_ready,
   output logic                    write_ready,
@@ -17,15 +18,15 @@ module buffer_fifo_control_copy #(
   output logic [ADDR_WIDTH-1:0]   ram_write_address,
   output logic                    ram_read,
   output logic [ADDR_WIDTH-1:0]   ram_read_address,
+  output logic                    load_late,
   output logic                    load_decoded,
   output logic                    read_valid
 );
-  localparam int W = 2 * ADDR_WIDTH + 4;
-
   typedef struct packed {
     logic [ADDR_WIDTH:0] write_pointer;
     logic [ADDR_WIDTH:0] read_pointer;
     logic                raw_valid;
+    logic                late_valid;
     logic                decoded_valid;
   } control_t;
 
@@ -33,7 +34,7 @@ module buffer_fifo_control_copy #(
   control_t next;
   logic [W-1:0] voted_bits;
   logic [ADDR_WIDTH:0] level;
-  logic move;
+  logic move, advance;
 
   tmr_vote #(.WIDTH(W)) voter (
     .a(peers[0 +: W]), .b(peers[W +: W]), .c(peers[2*W +: W]), .voted(voted_bits)
@@ -59,9 +60,12 @@ module buffer_fifo_control_copy #(
     room <= level <= (ADDR_WIDTH+1)'((1 << ADDR_WIDTH) - ROOM - 2);
   assign ram_write         = write_valid && write_ready;
   assign ram_write_address = voted.write_pointer[ADDR_WIDTH-1:0];
-  assign move              = voted.raw_valid && (!voted.decoded_valid || read_ready);
-  assign ram_read          = !reset && (level != '0) && (!voted.raw_valid || move);
+  // RAM word, fabric register, decoded word, each stage moving when the next has room
+  assign move              = voted.late_valid && (!voted.decoded_valid || read_ready);
+  assign advance           = voted.raw_valid && (!voted.late_valid || move);
+  assign ram_read          = !reset && (level != '0) && (!voted.raw_valid || advance);
   assign ram_read_address  = voted.read_pointer[ADDR_WIDTH-1:0];
+  assign load_late         = advance;
   assign load_decoded      = move;
   assign read_valid        = voted.decoded_valid;
 
@@ -75,9 +79,13 @@ module buffer_fifo_control_copy #(
       next.decoded_valid = 1'b1;
     else if (read_ready)
       next.decoded_valid = 1'b0;
+    if (advance)
+      next.late_valid = 1'b1;
+    else if (move)
+      next.late_valid = 1'b0;
     if (ram_read)
       next.raw_valid = 1'b1;
-    else if (move)
+    else if (advance)
       next.raw_valid = 1'b0;
     if (reset)
       next = '0;

@@ -105,7 +105,7 @@ module buffer_manager
   logic [CELL_COUNT_WIDTH-1:0] free_packet_cells, free_packet_freed;
   logic                        free_valid, free_ready;
   cell_pointer_t               free_pointer;
-  logic [15:0]                 charge_value, total_charge, pending_cells, freeing_cells;
+  logic [15:0]                 charge_value, total_charge, free_cells, pending_cells, freeing_cells;
   logic                        charge_corrected, charge_uncorrected;
 
   buffer_charge #(.CELL_COUNT(CELL_COUNT)) charges (
@@ -115,7 +115,7 @@ module buffer_manager
     .free_packet_valid, .free_packet_beam, .free_packet_cells, .free_packet_freed, .free_packet_ready,
     .move_valid(charge_move_valid), .move(charge_move), .move_ready(charge_move_ready),
     .host_request, .allocate_strobe(spare_take), .free_strobe(free_valid && free_ready), .scrub_request,
-    .read_value(charge_value), .total_charge, .pending_cells, .freeing_cells,
+    .read_value(charge_value), .total_charge, .free_cells, .pending_cells, .freeing_cells,
     .corrected_pulse(charge_corrected), .uncorrected_pulse(charge_uncorrected)
   );
 
@@ -343,7 +343,7 @@ module buffer_manager
     .clk(core_clk), .reset(core_reset),
     .host_request, .host_response, .charge_value,
     .events, .error_update(address_update), .error_value(address_value),
-    .total_charge, .cache_level, .list_count0, .list_count1, .never_used_left,
+    .free_cells, .cache_level, .list_count0, .list_count1, .never_used_left,
     .audit_difference, .audit_passes, .audit_failures
   );
 

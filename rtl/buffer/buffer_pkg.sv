@@ -211,7 +211,7 @@ package buffer_pkg;
   typedef struct packed {
     logic [15:0]                never_used;
     logic [CACHE_ADDR_WIDTH:0]  write_pointer;
-    logic [CACHE_ADDR_WIDTH:0]  written_pointer;
+    logic                       wrote;
     logic [CACHE_ADDR_WIDTH:0]  read_pointer;
     logic                       spare_valid;
     logic                       spill_valid;
@@ -275,12 +275,14 @@ package buffer_pkg;
     logic                        waiting;
     logic [STAGING_ADDR_WIDTH:0] stage_write;
     logic [STAGING_ADDR_WIDTH:0] stage_read;
+    logic                        stage_raw;
     logic                        stage_valid;
     logic [2:0]                  drain;
     logic [CELL_COUNT_WIDTH-1:0] cells_left;
     logic [8:0]                  words_left;
     logic [3:0]                  word;
     logic                        following_valid;
+    logic                        spare_taken;
   } write_state_t;
 
   // one packet being read, or walked to free its cells, as a context RAM row
@@ -401,7 +403,6 @@ package buffer_pkg;
     logic                       arriving;
     logic                       decoded;
     logic [2:0]                 available;
-    logic [3:0]                 write_enable;
     logic [1:0]                 write_slot;
     logic [1:0]                 read_slot;
     logic                       last;

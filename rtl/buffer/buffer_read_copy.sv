@@ -453,9 +453,17 @@ module buffer_read_copy
   assign request_last_bytes = request_last_bytes_held;
   assign request_requester  = request_requester_held;
 
-  assign free_valid        = voted.free_valid && !reset;
+  // the cell paths decide on these flags, so they leave from this copy's own registers
+  logic free_valid_local, release_valid_local;
+
+  always_ff @(posedge clk) begin
+    free_valid_local    <= next.free_valid;
+    release_valid_local <= next.release_valid;
+  end
+
+  assign free_valid        = free_valid_local && !reset;
   assign free_pointer      = free_pointer_held;
-  assign free_packet_valid = voted.release_valid && !reset;
+  assign free_packet_valid = release_valid_local && !reset;
   assign free_packet_beam  = release_beam_held;
   assign free_packet_cells = release_cells_held;
   assign free_packet_freed = release_freed_held;

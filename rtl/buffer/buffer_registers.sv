@@ -14,7 +14,7 @@ module buffer_registers
   input  logic [COUNTERS-1:0]        events,
   input  logic                       error_update,
   input  logic [SRAM_ADDR_WIDTH-1:0] error_value,
-  input  logic [15:0]                total_charge,
+  input  logic [15:0]                free_cells,
   input  logic [CACHE_ADDR_WIDTH:0]  cache_level,
   input  logic [15:0]                list_count0,
   input  logic [15:0]                list_count1,
@@ -109,7 +109,10 @@ module buffer_registers
     end
   end
 
-  assign counter_read = counter_copy[out_voted.read_index[3:0] + (out_voted.read_index[4] ? 4'd5 : 4'd0)];
+  // The counters are single, so a register on their read costs no
+  // protection. The reading is then one cycle older.
+  always_ff @(posedge clk)
+    counter_read <= counter_copy[out_voted.read_index[3:0] + (out_voted.read_index[4] ? 4'd5 : 4'd0)];
 
   (* keep_hierarchy *) buffer_registers_copy copy_a (
     .clk, .reset, .peers, .state(state_a), .host_request, .host_response(out_a.host_response),
@@ -129,39 +132,34 @@ module buffer_registers
   assign host_response = out_voted.host_response;
 
   // read multiplexer, its result is registered by every copy
+  // Each source is gated by its own decoded select and the results are
+  // ORed, which is narrower than a case tree over the index.
   logic [7:0] index;
+  logic       charge_select, counter_select, error_select;
+  logic [4:0] status_select;
+  logic [2:0] audit_select;
 
-  assign index = out_voted.read_index;
+  assign index          = out_voted.read_index;
+  assign charge_select  = index[7:6] == 2'b00 && index[5:4] != 2'b11;
+  assign counter_select = (index[7:4] == 4'h4 && index[3:0] < 4'd5) || (index[7:4] == 4'h5 && index[3:0] < 4'd7);
+  assign error_select   = index == 8'h57;
 
   always_comb begin
-    read_data = '0;
-    case (index[7:4])
-      4'h0, 4'h1, 4'h2: read_data = 32'(charge_value);
-      4'h3:
-        case (index[3:0])
-          4'h0:    read_data = 32'(CELL_COUNT) - 32'(total_charge);
-          4'h1:    read_data = 32'(cache_level);
-          4'h2:    read_data = 32'(list_count0);
-          4'h3:    read_data = 32'(list_count1);
-          4'h4:    read_data = 32'(never_used_left);
-          default: read_data = '0;
-        endcase
-      4'h4:
-        if (index[3:0] < 4'd5)
-          read_data = counter_read;
-      4'h5:
-        if (index[3:0] < 4'd7)
-          read_data = counter_read;
-        else if (index[3:0] == 4'd7)
-          read_data = 32'(error_address);
-      4'h6:
-        case (index[3:0])
-          4'h0:    read_data = {{14{audit_difference[17]}}, audit_difference};
-          4'h1:    read_data = 32'(audit_passes);
-          4'h2:    read_data = 32'(audit_failures);
-          default: read_data = '0;
-        endcase
-      default: read_data = '0;
-    endcase
+    for (int k = 0; k < 5; k++)
+      status_select[k] = index == 8'h30 + 8'(k);
+    for (int k = 0; k < 3; k++)
+      audit_select[k] = index == 8'h60 + 8'(k);
   end
+
+  assign read_data = ({32{charge_select}} & 32'(charge_value))
+                   | ({32{status_select[0]}} & {free_cells > 16'(CELL_COUNT) ? 16'hFFFF : 16'h0000, free_cells})
+                   | ({32{status_select[1]}} & 32'(cache_level))
+                   | ({32{status_select[2]}} & 32'(list_count0))
+                   | ({32{status_select[3]}} & 32'(list_count1))
+                   | ({32{status_select[4]}} & 32'(never_used_left))
+                   | ({32{counter_select}} & counter_read)
+                   | ({32{error_select}} & 32'(error_address))
+                   | ({32{audit_select[0]}} & {{14{audit_difference[17]}}, audit_difference})
+                   | ({32{audit_select[1]}} & 32'(audit_passes))
+                   | ({32{audit_select[2]}} & 32'(audit_failures));
 endmodule

@@ -105,18 +105,23 @@ module buffer_return_copy
   end
 
   // compare the copies on the fields after the own pointer, once each own pointer matched
+  // The first two copies are compared as the second arrives, so only two
+  // comparators meet the third copy.
   logic [LINK_FIELDS-1:0] copy_one, copy_two, copy_three;
   logic copy_one_ok, copy_two_ok, copy_three_ok, link_error;
+  logic match_one, match_two, one_two_held;
   logic pair_agree, one_three, two_three, one_two;
   logic is_link;
 
   assign is_link       = third_stage.valid && (third_stage.kind == READ_LINK_PAIR || third_stage.kind == READ_LINK_ALL);
   assign copy_three    = corrected[20 +: LINK_FIELDS];
   assign copy_three_ok = !double_error && corrected[19:0] == third_stage.pointer;
-  assign pair_agree    = copy_one_ok && copy_three_ok && copy_one == copy_three;
-  assign one_three     = copy_one_ok && copy_three_ok && copy_one == copy_three;
-  assign two_three     = copy_two_ok && copy_three_ok && copy_two == copy_three;
-  assign one_two       = copy_one_ok && copy_two_ok && copy_one == copy_two;
+  assign match_one     = copy_one_ok && copy_three_ok && copy_one == copy_three;
+  assign match_two     = copy_two_ok && copy_three_ok && copy_two == copy_three;
+  assign pair_agree    = match_one;
+  assign one_three     = match_one;
+  assign two_three     = match_two;
+  assign one_two       = one_two_held;
 
   always_ff @(posedge clk)
     if (is_link) begin
@@ -125,8 +130,9 @@ module buffer_return_copy
         copy_one_ok <= copy_three_ok;
       end
       if (third_stage.position == 2'd1) begin
-        copy_two    <= copy_three;
-        copy_two_ok <= copy_three_ok;
+        copy_two     <= copy_three;
+        copy_two_ok  <= copy_three_ok;
+        one_two_held <= match_one;
       end
       link_error <= (link_error && third_stage.position != 2'd0) || single_error || double_error;
     end

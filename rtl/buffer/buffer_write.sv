@@ -55,6 +55,7 @@ module buffer_write
     logic                  stage_write;
     logic [STAGING_ADDR_WIDTH-1:0] stage_write_address;
     logic                  stage_read;
+    logic                  stage_advance;
     logic [STAGING_ADDR_WIDTH-1:0] stage_read_address;
     logic                  info_write;
     packet_info_t          info_record;
@@ -101,7 +102,8 @@ module buffer_write
     .release_valid(out_a.release_valid), .release_beam(out_a.release_beam),
     .release_cells(out_a.release_cells), .release_ready,
     .stage_write(out_a.stage_write), .stage_write_address(out_a.stage_write_address),
-    .stage_read(out_a.stage_read), .stage_read_address(out_a.stage_read_address),
+    .stage_read(out_a.stage_read), .stage_advance(out_a.stage_advance),
+    .stage_read_address(out_a.stage_read_address),
     .info_write(out_a.info_write), .info_record(out_a.info_record), .info_ready,
     .info_valid, .info_head, .info_take(out_a.info_take),
     .spare_valid, .spare_pointer, .spare_take(out_a.spare_take),
@@ -124,7 +126,8 @@ module buffer_write
     .release_valid(out_b.release_valid), .release_beam(out_b.release_beam),
     .release_cells(out_b.release_cells), .release_ready,
     .stage_write(out_b.stage_write), .stage_write_address(out_b.stage_write_address),
-    .stage_read(out_b.stage_read), .stage_read_address(out_b.stage_read_address),
+    .stage_read(out_b.stage_read), .stage_advance(out_b.stage_advance),
+    .stage_read_address(out_b.stage_read_address),
     .info_write(out_b.info_write), .info_record(out_b.info_record), .info_ready,
     .info_valid, .info_head, .info_take(out_b.info_take),
     .spare_valid, .spare_pointer, .spare_take(out_b.spare_take),
@@ -147,7 +150,8 @@ module buffer_write
     .release_valid(out_c.release_valid), .release_beam(out_c.release_beam),
     .release_cells(out_c.release_cells), .release_ready,
     .stage_write(out_c.stage_write), .stage_write_address(out_c.stage_write_address),
-    .stage_read(out_c.stage_read), .stage_read_address(out_c.stage_read_address),
+    .stage_read(out_c.stage_read), .stage_advance(out_c.stage_advance),
+    .stage_read_address(out_c.stage_read_address),
     .info_write(out_c.info_write), .info_record(out_c.info_record), .info_ready,
     .info_valid, .info_head, .info_take(out_c.info_take),
     .spare_valid, .spare_pointer, .spare_take(out_c.spare_take),
@@ -188,15 +192,22 @@ module buffer_write
   assign count_error     = out_voted.count_error;
 
   // staging RAM holds whole packets until their outcome is known
-  logic [63:0] staging [1 << STAGING_ADDR_WIDTH];
+  // A word is read only once its write has landed and a full RAM takes no
+  // write, so the collision bypass is left out.
+  (* no_rw_check *) logic [63:0] staging [1 << STAGING_ADDR_WIDTH];
 
   always_ff @(posedge clk)
     if (out_voted.stage_write)
       staging[out_voted.stage_write_address] <= ingress_beat.data;
 
-  always_ff @(posedge clk)
+  logic [63:0] stage_raw_data;
+
+  always_ff @(posedge clk) begin
     if (out_voted.stage_read)
-      stage_data <= staging[out_voted.stage_read_address];
+      stage_raw_data <= staging[out_voted.stage_read_address];
+    if (out_voted.stage_advance)
+      stage_data <= stage_raw_data;
+  end
 
   // packet records
   buffer_ecc_fifo #(.WIDTH($bits(packet_info_t)), .ADDR_WIDTH(6)) info_fifo (

@@ -40,6 +40,7 @@ module buffer_write_copy
   output logic                  stage_write,
   output logic [STAGING_ADDR_WIDTH-1:0] stage_write_address,
   output logic                  stage_read,
+  output logic                  stage_advance,
   output logic [STAGING_ADDR_WIDTH-1:0] stage_read_address,
   output logic                  info_write,
   output packet_info_t          info_record,
@@ -109,7 +110,7 @@ module buffer_write_copy
   /* verilator lint_on UNUSEDSIGNAL */
   cell_pointer_t               head, current, following;
 
-  logic beat, starting, closing_now, stage_full, stage_pop, stage_load;
+  logic beat, starting, closing_now, stage_full, stage_pop, stage_move, stage_load, take_now;
   logic [STAGING_ADDR_WIDTH:0] stage_level;
   logic closing_good;
   logic merge_direct, merge_later, admission_free;
@@ -148,7 +149,6 @@ module buffer_write_copy
     closing_record.beats    = voted.beats + 9'(!ingress_beat.start && !stage_full);
   end
 
-  assign admit_valid = voted.admission == ADMISSION_REQUEST;
   assign admit_beam  = admission_beam;
   assign admit_cells = admission_cells;
 
@@ -158,8 +158,13 @@ module buffer_write_copy
   // staging read side, one registered word
   assign stage_pop          = voted.stage_valid && ((request_grant && voted.drain == DRAIN_DATA)
                                                 || voted.drain == DRAIN_DISCARD);
-  assign stage_load         = (stage_level != '0) && (!voted.stage_valid || stage_pop);
+  // The block RAM word passes a fabric register before it is offered, so
+  // the slow RAM output stays off the command path. Each stage moves on as
+  // soon as the next one has room.
+  assign stage_move         = voted.stage_raw && (!voted.stage_valid || stage_pop);
+  assign stage_load         = (stage_level != '0) && (!voted.stage_raw || stage_move);
   assign stage_read         = stage_load && !reset;
+  assign stage_advance      = stage_move && !reset;
   assign stage_read_address = voted.stage_read[STAGING_ADDR_WIDTH-1:0];
 
   // drain
@@ -173,11 +178,14 @@ module buffer_write_copy
   assign request_word      = voted.word;
   assign request_following = following;
 
-  assign spare_take = spare_valid && !reset
+  // The cell is taken in the cycle of this decision and announced from the
+  // voted state a cycle later, so the take leaves from a register. The spare
+  // is still offered in that cycle, so it is not taken twice.
+  assign take_now   = spare_valid && !voted.spare_taken && !reset
                       && (voted.drain == DRAIN_HEAD
                           || (voted.drain == DRAIN_CELL && voted.cells_left != 6'd1 && !voted.following_valid));
+  assign spare_take = voted.spare_taken && !reset;
 
-  assign release_valid = voted.drain == DRAIN_RELEASE;
   assign release_beam  = packet.beam;
   assign release_cells = packet_cells(packet.length);
 
@@ -200,6 +208,7 @@ module buffer_write_copy
     count_unmapped = 1'b0;
     count_refused  = 1'b0;
     count_error    = 1'b0;
+    next.spare_taken = take_now;
 
     // packet intake
     if (stage_write)
@@ -251,9 +260,13 @@ module buffer_write_copy
 
     // staging output register
     if (stage_load) begin
-      next.stage_read  = voted.stage_read + 1'b1;
+      next.stage_read = voted.stage_read + 1'b1;
+      next.stage_raw  = 1'b1;
+    end else if (stage_move)
+      next.stage_raw = 1'b0;
+    if (stage_move)
       next.stage_valid = 1'b1;
-    end else if (stage_pop)
+    else if (stage_pop)
       next.stage_valid = 1'b0;
 
     // drain sequencer
@@ -281,15 +294,15 @@ module buffer_write_copy
         if (release_ready)
           next.drain = DRAIN_IDLE;
       DRAIN_HEAD:
-        if (spare_take) begin
+        if (take_now) begin
           next.cells_left = packet_cells(packet.length);
           next.drain      = DRAIN_CELL;
         end
       DRAIN_CELL:
-        if (voted.cells_left == 6'd1 || voted.following_valid || spare_take) begin
+        if (voted.cells_left == 6'd1 || voted.following_valid || take_now) begin
           next.word  = '0;
           next.drain = DRAIN_DATA;
-          if (spare_take)
+          if (take_now)
             next.following_valid = 1'b1;
         end
       DRAIN_DATA:
@@ -345,26 +358,24 @@ module buffer_write_copy
     end
     if (info_take)
       packet <= info_head;
-    if (voted.drain == DRAIN_HEAD && spare_take) begin
+    if (voted.drain == DRAIN_HEAD && take_now) begin
       head    <= spare_pointer;
       current <= spare_pointer;
     end
-    if (voted.drain == DRAIN_CELL && spare_take)
+    if (voted.drain == DRAIN_CELL && take_now)
       following <= spare_pointer;
     if (voted.drain == DRAIN_LINK && request_grant)
       current <= following;
   end
 
-  // The arbiter decides on these flags, so they are registered from the
-  // next state and match the state they describe. Another word of the same
+  // The arbiter and the charges decide on these flags, so they are
+  // registered from the next state and match the state they describe. Another word of the same
   // cell behind the one offered lets a grant follow a grant.
-  logic [STAGING_ADDR_WIDTH:0] level_next;
-
-  assign level_next = next.stage_write - next.stage_read;
-
   always_ff @(posedge clk) begin
+    admit_valid   <= next.admission == ADMISSION_REQUEST && !reset;
+    release_valid <= next.drain == DRAIN_RELEASE && !reset;
     request_valid <= ((next.drain == DRAIN_DATA && next.stage_valid) || next.drain == DRAIN_LINK) && !reset;
-    request_more  <= next.drain == DRAIN_DATA && next.stage_valid && level_next != '0
+    request_more  <= next.drain == DRAIN_DATA && next.stage_valid && next.stage_raw
                      && next.word != 4'd7 && next.words_left != 9'd1 && !reset;
   end
 

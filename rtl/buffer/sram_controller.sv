@@ -37,7 +37,8 @@ module sram_controller
   typedef struct packed {
     logic                       command_ready;
     logic                       slot_write;
-    logic [3:0]                 slot_write_enable;
+    logic                       slot_store;
+    logic [1:0]                 slot_store_index;
     logic [1:0]                 slot_read_index;
     logic                       access_valid;
     logic                       access_write;
@@ -122,21 +123,21 @@ module sram_controller
   (* keep_hierarchy *) sram_controller_copy copy_a (
     .clk(sram_clk), .reset(sram_reset), .peers, .state(state_a), .command_valid, .control,
     .command_ready(out_a.command_ready), .slot_write(out_a.slot_write),
-    .slot_write_enable(out_a.slot_write_enable), .slot_read_index(out_a.slot_read_index),
+    .slot_store(out_a.slot_store), .slot_store_index(out_a.slot_store_index), .slot_read_index(out_a.slot_read_index),
     .access_valid(out_a.access_valid), .access_write(out_a.access_write), .access_address(out_a.access_address),
     .access_word(out_a.access_word), .drive(out_a.drive), .capture(out_a.capture), .enabled(out_a.enabled)
   );
   (* keep_hierarchy *) sram_controller_copy copy_b (
     .clk(sram_clk), .reset(sram_reset), .peers, .state(state_b), .command_valid, .control,
     .command_ready(out_b.command_ready), .slot_write(out_b.slot_write),
-    .slot_write_enable(out_b.slot_write_enable), .slot_read_index(out_b.slot_read_index),
+    .slot_store(out_b.slot_store), .slot_store_index(out_b.slot_store_index), .slot_read_index(out_b.slot_read_index),
     .access_valid(out_b.access_valid), .access_write(out_b.access_write), .access_address(out_b.access_address),
     .access_word(out_b.access_word), .drive(out_b.drive), .capture(out_b.capture), .enabled(out_b.enabled)
   );
   (* keep_hierarchy *) sram_controller_copy copy_c (
     .clk(sram_clk), .reset(sram_reset), .peers, .state(state_c), .command_valid, .control,
     .command_ready(out_c.command_ready), .slot_write(out_c.slot_write),
-    .slot_write_enable(out_c.slot_write_enable), .slot_read_index(out_c.slot_read_index),
+    .slot_store(out_c.slot_store), .slot_store_index(out_c.slot_store_index), .slot_read_index(out_c.slot_read_index),
     .access_valid(out_c.access_valid), .access_write(out_c.access_write), .access_address(out_c.access_address),
     .access_word(out_c.access_word), .drive(out_c.drive), .capture(out_c.capture), .enabled(out_c.enabled)
   );
@@ -160,15 +161,11 @@ module sram_controller
   logic [SLOT_BITS-1:0]       slot_ram [4];
   logic [SLOT_BITS-1:0]       head_word;
   logic [SRAM_WORD_WIDTH-1:0] access_word_value, drive_word;
-  logic [3:0]                 slot_enables;
-  logic [1:0]                 write_index, data_slot, data_copy;
-
-  assign slot_enables = out_voted.slot_write_enable;
-  assign write_index  = {slot_enables[3] | slot_enables[2], slot_enables[3] | slot_enables[1]};
+  logic [1:0]                 data_slot, data_copy;
 
   always_ff @(posedge sram_clk)
-    if (slot_enables != '0)
-      slot_ram[write_index] <= {decoded_check, decoded_data};
+    if (out_voted.slot_store)
+      slot_ram[out_voted.slot_store_index] <= {decoded_check, decoded_data};
 
   assign head_word = slot_ram[data_slot];
 

@@ -18,7 +18,8 @@ module sram_controller_copy
   input  sram_control_t              control,
 
   output logic                       slot_write,
-  output logic [3:0]                 slot_write_enable,
+  output logic                       slot_store,
+  output logic [1:0]                 slot_store_index,
   output logic [1:0]                 slot_read_index,
   output logic                       access_valid,
   output logic                       access_write,
@@ -94,7 +95,12 @@ module sram_controller_copy
   assign command_ready = voted.ready;
 
   assign slot_write       = voted.decoded;
-  assign slot_write_enable = voted.write_enable;
+  // The slot RAM write leaves from this copy's own registers, taken from
+  // its next state, so only the port voter stands in front of the RAM.
+  always_ff @(posedge clk) begin
+    slot_store       <= voted.arriving && !reset;
+    slot_store_index <= voted.write_slot + 2'(voted.decoded);
+  end
   assign slot_read_index  = voted.read_slot;
   assign access_word       = voted.word;
 
@@ -105,7 +111,6 @@ module sram_controller_copy
     // taken, corrected, then into its slot
     next.arriving     = pop;
     next.decoded      = voted.arriving;
-    next.write_enable = voted.arriving ? 4'b0001 << (voted.write_slot + 2'(voted.decoded)) : 4'b0000;
     if (voted.decoded)
       next.write_slot = voted.write_slot + 1'b1;
     next.available = voted.available + 3'(voted.decoded) - 3'(take);

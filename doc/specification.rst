@@ -1473,11 +1473,14 @@ The device has 208 EBRs. The count per unit is below.
      - 2
      - hold queue, not yet built
    * - Ingress receiver
-     - 4
-     - crossing FIFO and frame buffering, estimate
+     - 0
+     - measured out of context, the crossing FIFO and counters are in LUT RAM
    * - Buffer manager
-     - 32
-     - free-cell cache and descriptor FIFOs, estimate
+     - 13
+     - measured out of context: staging 2, free-cell cache 2, read return
+       FIFO 2, packet-record FIFO (64 × 47 bits) 2, track FIFO (64 × 46 bits)
+       2 and descriptor FIFO (16 × 80 bits) 3, the split inferred from the
+       RAM sizes
    * - Framers (8)
      - 24
      - 3 each: the data FIFO (512 × 66 bits, 64 data bits and the start and
@@ -1487,11 +1490,11 @@ The device has 208 EBRs. The count per unit is below.
      - 24
      - 2,048 terminals × three 72-bit words, estimate
    * - Total
-     - 187
-     - 90% of 208
+     - 164
+     - 79% of 208
 
 Synthesis of the whole design with both engine groups, packed by nextpnr,
-uses 131 DP16KD (62%). The remap engine, the scrubber and the statistics are
+uses 138 DP16KD (66%) at commit f2aafa3. The remap engine, the scrubber and the statistics are
 not built and are not in that figure.
 
 Errors

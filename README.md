@@ -22,6 +22,7 @@ This is what CI runs (`.ci/run` installs the packages it needs first). It runs, 
 | top-sim | the self-checking top-level testbench, 30 short cases |
 | pack | whole-design synthesis and `nextpnr-ecp5 --pack-only`, failing when the design does not fit |
 | planted-bugs | plants each fault of `tests/cases/planted_bugs.tsv` in a copy of the tree and checks that its check fails |
+| tmr-selftest | places a small triplicated test design and checks that the copy check passes on it and fails on each of eight bad inputs in `tests/cases/tmr_check/` |
 
 A failing check that is listed in `tests/known_misses.tsv` with its reason is reported but does not fail the run. Any other failure, a check that cannot run, or a listed check that starts to pass fails it.
 
@@ -29,7 +30,7 @@ Other targets, outside CI:
 
 | Target | What it does |
 |---|---|
-| `make pnr` | place and route of the whole design on seeds 1 to 4 side by side, with a timing summary; passes when the committed seed 1 and at least one other meet every clock |
+| `make pnr` | place and route of the whole design on seeds 1 to 4 side by side, with a timing summary and the copy check of `scripts/tmr_check.py` on each seed; passes when the committed seed 1 and at least one other meet every clock and every seed passes the copy check |
 | `make release` | `pnr`, then the full-length testbench set with line coverage |
 | `make model` | the Murphi models of the remap protocol (Debian package rumur) |
 
@@ -45,45 +46,47 @@ Figures name the commit of the RTL they were measured on.
 | Reference model | 34 unit tests pass | `model/` |
 | Murphi models of the remap protocol | pass, 7 runs and 15 counterexample runs, including one sequencer serving the source and target beams of a move | `runs/murphi/README.md` |
 | Pin plan | 185 pins placed, pin check passes and rejects two bad inputs | `doc/pin_plan.rst` |
-| Unit testbenches | buffer, ingress, framer and host pass; the engine group's bench has 8 failures (known issue 6) | `tb/unit/` |
+| Unit testbenches | buffer, ingress, framer and host pass; the engine group's bench has 8 failures per group (known issue 6) | `tb/unit/` |
 | Planted bugs | 4 of 4 caught | `tests/cases/planted_bugs.tsv` |
-| Dispatcher, host interface, framer, ingress timing | met out of context a third above their clocks, except ingress rx_clk (known issue 4) | `runs/ooc/README.md` (commits 932ffdf, e7d8ef4) |
-| Engine group timing | no seed routed out of context, placement estimate 34 MHz against 120 MHz | `runs/ooc/README.md` (engine group RTL before its clear fix, committed in 1399e6e) |
-| Buffer timing | core 79 to 83 MHz against 120 MHz, sram 144 to 170 MHz against 177 MHz out of context | `runs/ooc/README.md` (commit b0e9594, and b0e227d without its reset of the SRAM head command) |
-| Whole-design size | 98,820 LUT cells of 83,640 (118%), 42,371 flip-flops, 131 EBRs, does not fit (RTL of commit 1399e6e) | `runs/area/README.md` |
+| Copy check | conclusive on out-of-context placements with the pre-route repair; its self-test passes and fails on each of eight bad inputs | `runs/ooc/README.md`, third round |
+| Dispatcher, host interface, framer, ingress timing | met out of context a third above their clocks (commits 932ffdf, ba7e9c7, 7ba831f) | `runs/ooc/README.md` |
+| Engine group timing | no seed routed out of context, heap placement estimate 44 to 47 MHz against 120 MHz (commit fab5dca) | `runs/ooc/README.md`, third round |
+| Buffer timing | core 84.6 and 86.4 MHz against 120 MHz, sram 171.0 and 173.2 MHz against 177 MHz out of context without copy regions, lower with them (commit f2aafa3) | `runs/ooc/README.md`, third round |
+| Whole-design size | 89,453 LUT cells of 83,640 (106%), 41,440 flip-flops, 138 EBRs, does not fit (commit f2aafa3) | `runs/area/README.md` |
 | Whole-design place and route | not possible, the design does not fit | |
-| Top-level testbench | 30 of 30 short cases pass (commit 816043b) | `tb/top/README.rst` |
-| Line coverage | 90.7% against 90% (top-level testbench, measured before the engine groups replaced the per-beam engines) | |
+| Top-level testbench | 30 of 30 short cases pass (commit f2aafa3) | `tb/top/README.rst` |
+| Full-length cases | 4 of 4 pass (RTL of commit 018b1ce, after two cases were sized to their traffic) | `runs/release/README.md` |
+| Line coverage | 92.2% of 3,927 RTL lines against 90% over the 30 short cases (commit aa26ec4) | `make -C tb/top coverage` |
 
 ## Known issues
 
 Each item gives its reason. The checks that fail in `make test` are also listed in `tests/known_misses.tsv`.
 
-1. **The whole design does not fit the device.** 98,820 TRELLIS_COMB cells of 83,640 (118%), 42,371 flip-flops and 131 EBRs (the pack check of `make test`, RTL of commit 1399e6e), down from 257,556 (307%) before the shared engine sequencers and the unit cuts. The two engine groups hold about half of it (25,095 LUTs each), the buffer manager 19,706 and the eight framers 16,584. The next steps are in `runs/area/README.md`: one RAM access per step with one shared update path in the engine group's copies (step E3), copy regions and a shallower context path in the buffer, and one transmit control for the eight framers (F4, an architecture change that needs its own review).
-2. **No whole-design place and route has run**, because the design does not fit. There is therefore no whole-design placement picture, Fmax or hold figure per clock, routed clock-crossing delay, TMR placement check of the whole design, or bitstream.
-3. **The engine group and the buffer manager miss their clocks out of context.** The engine group never routed (placement estimate 34 MHz against 120 MHz), because each copy computes every field of its working records in one next-state function. The buffer core reaches 79 to 83 MHz against 120 MHz and sram_clk 144 to 170 MHz against 177 MHz; its worst paths run through the free-cell cache decoder and the write-side and charge handshake, 77% routing, with the copies not held in regions.
-4. **The ingress receiver's rx_clk reaches 137 to 152 MHz out of context against its 167 MHz target** in a run of the ingress member's own flow, before and after the relock change; the earlier 175 to 183 MHz in `runs/ooc/README.md` came from an older RTL and may have used other settings. The worst paths are the training adders and the CRC.
-5. **CI is close to its twenty-minute aim.** A dry run of `.ci/run` in a fresh clone of commit 03d7e96 with an empty HOME exited 0 after 1,046 s, with unit-engine and pack as the known misses. The buffer unit testbench (1,038 s, most of it in Icarus) is the longest check, so a slower machine can pass twenty minutes.
+1. **The whole design does not fit the device.** 89,453 TRELLIS_COMB cells of 83,640 (106%), 41,440 flip-flops and 138 EBRs (the pack check of `make test`, commit f2aafa3), down from 98,820 (118%). The two engine groups hold 47,262 of it (23,631 each), the buffer manager 17,887 and the eight framers 14,120. Local cuts in every unit gave about 10% this round; `runs/area/README.md` (third round) shows why the engine group needs its sequencer copy rebuilt to a LUT budget (step E3) and gives the next steps for the buffer and the framers (step F4, an architecture change that needs its own review).
+2. **No whole-design place and route has run**, because the design does not fit. There is therefore no whole-design placement picture, Fmax or hold figure per clock, routed clock-crossing delay, whole-design copy check of the placement, or bitstream.
+3. **The engine group and the buffer manager miss their clocks out of context.** The engine group never routed (heap placement estimate 44 to 47 MHz against 120 MHz, router2 left about 3,800 overused wires after 25 minutes), because each copy computes every field of its working records in one next-state function. The buffer core reaches 84.6 and 86.4 MHz against 120 MHz and sram_clk 171.0 and 173.2 MHz against 177 MHz without copy regions; its worst paths are valid and ready chains between its copy groups, 80 to 90% routing. With its copies in regions the static placer failed to legalise three times in four and the core clock fell by about 17 MHz.
+4. **The ingress receiver meets rx_clk with little margin on seed 1** (167.87 MHz against 167 MHz; 171.6 to 188.6 MHz on the other three seeds, commit 7ba831f), and its training now needs 295.7 us of idle words after a restart, 4 us inside the 300 us the router must send.
+5. **CI is close to its twenty-minute aim.** A dry run of `.ci/run` in a fresh clone of commit 03d7e96 with an empty HOME exited 0 after 1,046 s, with unit-engine and pack as the known misses. The buffer unit testbench (about 17 minutes, most of it in Icarus) is the longest check, so a slower machine can pass twenty minutes.
 6. **The engine group's unit testbench fails 8 checks per group** (16 in all, of 480,674) in Verilator and 2 per group in Icarus (short set):
-   - Beam registers answer in up to 5 cycles and RAM fields in up to 13, where the bench checks the earlier 2 and 12 (the specification now gives the group's figures, inside the 40-cycle host limit).
+   - Beam registers answer in up to 5 cycles and RAM fields in up to 13, which the engine register document gives, where the bench checks the earlier 2 and 12.
    - With the whole ingress sent to one beam while the other three run at 200 Mb/s, 3 to 8 offered enqueues wait against the bench's limit of 2, because each beam holds one enqueue and takes none while its own decision runs. The rates stay within 1%.
-   - Two fault-free runs of the same traffic differ from about cycle 1,660 after a power-on reset, so some timing state survives it, and the bench's cycle-for-cycle upset comparison cannot be applied.
+   - Two fault-free runs of the same traffic differ after a power-on reset, so the bench's cycle-for-cycle upset comparison cannot be applied. A trace found the group's voted state identical until about cycle 134 after the RAM clear, where one beam's first host write reaches the group a cycle later in one run, which points at the bench's host hand-over rather than at state kept through the reset.
    - In some earlier runs a double error injected into a queue record was not reported, the record was used and written back clean. The bench now also has a case that waits for the record to be read back, which passes, and the original case is kept.
-7. **Line coverage and the full-length cases were not measured on the engine groups.** All 30 short top-level cases pass (commit 816043b), but the 90.7% line coverage was measured on the per-beam engines, and the full-length release cases (`make release`) were not run.
+7. **The full-length cases were run on an older RTL.** They pass on the RTL of 018b1ce; the framer, ingress, buffer and engine cuts after it were run only on the 30 short cases. Line coverage (92.2%) was measured at aa26ec4, before the ingress, engine and buffer cuts.
 8. **The engine group departs from the design review in two places.** The active-group summary and the beam shaper tokens sit in each copy's LUT-RAM context, voted on read, rather than in voted flip-flops (review finding DR-27), and the upset hooks reach only the group's voted state, not the context RAM or the working registers. Its cycle budget misses the 183-cycle link bound by 1.1 cycles and, with remap steps and the later peak-rate shaper added, reaches 202.5 of 196 cycles at 230.
-9. **Units not built:** the remap engine (no terminal or group can move yet), the RAM scrubber (every scrub request is tied low, so no scrub pass and no cell audit runs), the per-terminal statistics, the DTR temperature monitor, and the golden and flight flash images. The single-upset campaign, the netlist smoke test and the full-length release runs are not built or not run.
-10. **The TMR check is not conclusive yet.** On the first-round engine's out-of-context placement it found 37 cells of copy C one column outside its rectangle, and it cannot yet attribute cells that nextpnr names after nets. It was not run on the second-round units.
-11. **Exposures beyond the specification's list:** between the ingress CRC check and the SRAM check bits (the ingress datapath registers, the 16-entry ingress FIFO, the output-stage beats and the buffer staging RAM) and in the framer data FIFO, an upset corrupts one packet that still leaves with a good CRC and is not counted. Carrying the received CRC to a second check before SECDED encoding, and parity on the framer FIFO words, would close them; both change interfaces and need review. The framer's frame-error flag and the buffer's counters are single.
+9. **Units not built:** the remap engine (no terminal or group can move yet), the RAM scrubber (every scrub request is tied low, so no scrub pass and no cell audit runs), the per-terminal statistics, the DTR temperature monitor, and the golden and flight flash images. The single-upset campaign and the netlist smoke test are not built.
+10. **The copy check needs a repair step that nextpnr should not need.** nextpnr's refinement placer pushes copy cells out of their rectangles (up to 148 on one engine seed), so `flow/copy_repair.py` moves them back before routing, which cost up to 5 MHz in one dispatcher run. Carry and LUT RAM cells cannot be moved by it, and the carry cells that the packer adds are not constrained. The check matches voter inputs by function, not by name, so a vote over mismatched bits of the three copies would pass. It has not run on a whole-design placement.
+11. **Exposures beyond the specification's list:** between the ingress CRC check and the SRAM check bits (the ingress datapath registers, the 16-entry ingress FIFO, the output-stage beats and the buffer staging RAM) and in the framer data FIFO and its nibble shifter, an upset corrupts one packet that still leaves with a good CRC and is not counted. Carrying the received CRC to a second check before SECDED encoding, and parity on the framer FIFO words, would close them; both change interfaces and need review. The framer's frame-error flag, its core-side host job registers and the buffer's counters are single.
 12. **Terminal DRR falls back to per-packet round robin** while link returns are slower than the group's decisions and another terminal is active, because a terminal whose queues only wait for their next head loses its turn at the next decision. This was found in the first-round engine and not re-checked in the group.
 13. **Cells leak until a core reset** behind a failed link return (the queue is flushed but its cells stay charged) and when a dispatcher FIFO word fails its check. The audit would show them once the scrubber exists.
 14. **Ingress limits:** a retrain or a realignment after a reset needs idle word pairs between frames, so near 1.6 Gb/s of payload it can take longer than the 6 us measured at 1.4 Gb/s; lane skew within about 0.2 ns of 8 ns may keep retraining; a clock loss that starts and ends inside a core, PLL, board or rx reset is not seen.
 15. **Buffer limits:** a frame whose start beat arrives while the previous admission is still open (up to 17 cycles) is refused, which leaves about 11 cycles of margin at 64 bytes; a core reset re-initializes the per-beam reserve and maximum, where the specification keeps configuration; the event counters can undercount a burst of more than 3 events of one kind within about 12 cycles; a double error in a read-context row is counted but the step goes ahead with the row as read.
 16. **Scrub exceptions:** the dispatcher's engine FIFO RAM has no scrub slot, and the host error log scrubs itself at a fixed pace with a push cancelling the write-back.
-17. **The framer's refund thresholds** (header nibble 15 for a tx reset, payload nibble 4 for a flush) follow the gearing latency and the modulator decode as modelled, and must be confirmed against the real ODDRX2F and modulator.
+17. **The framer's refund thresholds** (header nibble 15 for a tx reset, payload nibble 4 for a flush) follow the gearing latency and the modulator decode as modelled, and must be confirmed against the real ODDRX2F and modulator. The framer's tx_clk margin out of context is now 4 to 14%, from about 30%.
 18. **Not checked:** hold timing (nextpnr reports none out of context), the routed bounds of the clock crossings, SPI clocks between 25 and 42 MHz, the ECP5 I/O figures at the fast corner (taken as 70% of the slow figures), and every SRAM datasheet figure, all of which are assumed.
 19. **The remap cases of the review (DR-01 to DR-04, DR-19, DR-20, DR-22, DR-24) are checked only in the Murphi models** until the remap engine exists.
 20. **The rate check is biased by long packets at the window ends.** With a 1,000 us window and 2 KB packets a beam measured +1.12% while every decision matched the model, so the max_lengths case uses a 2,200 us window.
-21. **`flow/ooc/copy_regions.py` matches only copies at the top of a unit**, so the host interface, whose copies are nested, ran out of context without copy regions.
+21. **`flow/ooc/copy_regions.py` matches only copies at the top of a unit**, so the host interface, whose copies are nested, ran out of context without copy regions, and the static placer does not legalise the buffer with its copies in regions.
 
 ## Layout
 

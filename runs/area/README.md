@@ -308,3 +308,39 @@ hundred LUTs of the budget that fits.
 - The engine group's copy was not attributed field by field this round.
 - The per-unit figures are out-of-context packs, whose sum (98,383) differs from the whole-design
   pack because logic is optimized across the unit boundaries there.
+
+## Third round: local cuts in every unit
+
+Each unit was cut again without changing its structure, and the whole design was packed at
+commit f2aafa3 (the pack check of `make test`).
+
+| Unit | Instances | Second round, each | Third round, each | Third round, in all | Main cuts |
+|---|---|---|---|---|---|
+| Engine group | 2 | 25,095 | 23,631 | 47,262 | refresh from its own record, one shared error address, find-first-set without rotator |
+| Buffer manager and SRAM controller | 1 | 19,706 | 17,887 | 17,887 | two link comparators, FIFOs in block RAM, one adder per count |
+| Beam framer | 8 | 2,073 | 1,765 | 14,120 | length and counter entry from voted state once, Gray overflow check |
+| Ingress receiver | 1 | 5,343 | 3,943 | 3,943 | serial lane training, CRC in its own module, counters in LUT RAM |
+| Dispatcher and terminal map | 1 | 3,650 | 3,650 | 3,650 | none |
+| Host interface | 1 | 2,910 | 2,910 | 2,910 | two per-copy registers moved into the copies |
+| Whole design, packed | | 98,820 (118%) | 89,453 (106%) | | |
+
+The whole design uses 89,453 TRELLIS_COMB of 83,640, 41,440 flip-flops and 138 DP16KD, and still
+does not fit. The engine groups hold 53% of it. Their cost is spread over a dozen functions of 100
+to 600 LUTs a copy (terminal record 607, group record and refresh 558, read addresses and searches
+479, host access 423, queue record 412, context write path 405, port words 403), so no local cut
+reaches the budget. Writing each record field only where a step changes it saved 76 LUTs a copy,
+which shows that synthesis already shares those multiplexers. The copy must be rebuilt to a LUT
+budget with one shared datapath (step E3), and the group's logic outside the copies (about 6,000
+LUTs) cut with it. The buffer's copy logic (about 2,000 to 2,200 LUTs in each of cells, charges and
+read side across its three copies), voters (about 2,000) and SECDED (about 2,000) remain; merging
+copy groups so that signals between them need no output voters is the next structural step there.
+A shared transmit control for the eight framers (step F4) is estimated at about 8,760 LUTs for the
+eight, against 14,120 now.
+
+With E3 at its budget (12,000 a group) and F4 as estimated, the design would pack to about 61,000
+(73%) before the remap engine, the scrubber and the statistics.
+
+### What was not measured
+
+E3 and F4 are not built, and their figures are estimates. The per-unit figures are out-of-context
+packs from the members' runs of the committed RTL.

@@ -81,3 +81,73 @@ The worst core path runs from the read side's registered pick through the copy's
 ### What was not run
 
 The host interface ran without copy regions, because `flow/ooc/copy_regions.py` matches only copies at the top of the unit and the host's copies are nested. No hold figure is reported out of context.
+
+## Third round
+
+The third round cut the engine group, the framer, the ingress receiver and the buffer once more, each unit
+with the same options as before. The framer was also run with its copies in three regions, the pre-route
+copy repair and the copy check of `scripts/tmr_check.py` (`OOC_REGIONS`).
+
+| Unit | RTL commit | LUT cells | FF | EBR | Clock | Routed Fmax per seed (MHz) | Target | Verdict |
+|---|---|---|---|---|---|---|---|---|
+| Engine group (four beams) | fab5dca | 23,631 | 8,946 | 48 | core | no seed routed; heap placement estimate 44.28, 47.11 (copies in three regions) | 120 | missed |
+| Beam framer (one of eight) | ba7e9c7 | 1,765 | 1,072 | 3 | tx | 107.3, 114.1, 107.5, 112.4 without regions; 105.32, 103.85 with regions and repair | 100 | met |
+| | | | | | core | 184.2, 198.7, 174.4, 185.3; 171.38, 182.08 with regions | 120 | met |
+| Ingress receiver | 7ba831f | 3,943 | 1,945 | 0 | rx | 167.87, 171.64, 182.25, 188.64 | 167 | met |
+| | | | | | core | 136.37, 131.48, 132.22, 136.78 | 120 | met |
+| Buffer manager and SRAM controller | f2aafa3 | 17,887 | 9,653 | 13 | core | 84.62, 86.44 without regions; 67.66, 65.89 with regions (heap placer) | 120 | missed |
+| | | | | | sram | 171.00, 173.16 without regions; 124.42, 99.16 with regions | 177 | missed (meets 133.33 without regions) |
+
+Figures other than the framer's region runs come from the members' runs of the same RTL before it was
+committed. The engine group's seed 1 was routed with router2 for 25 minutes and stopped with about 3,800
+overused wires, so it has no routed figure. Its cost and depth are spread over a dozen functions of 100 to
+600 LUTs each (terminal record 607, group record and refresh 558, read addresses and searches 479, host
+access 423, queue record 412 LUTs a copy), so no local cut reaches its budget; the copy must be rebuilt to
+a LUT budget with a shared datapath.
+
+The ingress receiver now meets rx_clk on four seeds. Its lane training is serial in each copy with one
+registered set of sums, the CRC sits in its own kept module at four LUT levels, and only its 199 bits of
+feedback state are voted. Seed 1 has 0.9 MHz of margin; its worst path runs through the data path's stage
+register multiplexer at 4 levels.
+
+The buffer's worst paths are 12 ns, 80 to 90% of it routing: valid and ready chains between copy groups
+(read return to track FIFO to block RAM enable, cells to the write side's spare), the host register read, and
+the SRAM drive group's fan-out to pads that an out-of-context run scatters round the die. With its copies in
+regions the static placer failed to legalise three times in four, so the region figures come from the heap
+placer, and the regions cost about 17 MHz of core clock. Registered-ready FIFO outputs and registered read
+data stages are the next step.
+
+### Copy placement check
+
+Every out-of-context run with copy regions had copy cells outside their rectangles, by up to 8 tiles.
+They are real: nextpnr's refinement placer checks the region of the cell it moves but not of the cell it
+displaces, so an unconstrained cell that takes a copy cell's bel pushes that cell out. `flow/copy_repair.py`
+now runs before routing and moves each such cell, with the LUT that feeds it through DI, to the nearest
+free place in its region.
+
+| Run | Copy cells out of region, stock | After the repair | Fmax stock, repaired (MHz) |
+|---|---|---|---|
+| Dispatcher, seed 1 | 68 | 0 | 129.13, 123.67 |
+| Dispatcher, seed 2 | 61 | 0 | 117.51, 126.06 |
+| Framer tx, seed 1 (RTL of e7d8ef4) | 11 | 0 | 111.54, 104.30 |
+| First-round engine, seeds 1, 2, 3 | 98, 109, 148 | 0 (seed 1) | 48.77, 51.21 |
+| Framer, seeds 1 and 2 (RTL of ba7e9c7) | | 0 | 105.32, 103.85 (tx) |
+
+```
+tmr: write_control.copy_c: 110 cells inside [52, 52, 57, 57]
+tmr: 0 copy cells outside their region, 785 cells of no copy inside a copy region
+tmr: passed after 0 s
+```
+
+The repair cannot move carry or LUT RAM cells; none were out of region in these runs. Constraining the
+carry cells that the packer adds at chain ends stalled the static placer in narrow rectangles, so they are
+not constrained. On the whole design's pack-only netlist the netlist half of the check attributed all
+143,364 cells in 20 s, found 13,408 single-LUT and 326 multi-LUT votes and no unvoted cross-copy read, and
+failed on the host register file's log report and raw slot registers, which were per-copy registers kept
+outside the copies; they moved into the copies in aa26ec4. `framer_ba7e9c7_seed1.png` shows the framer
+with its copies in their three rectangles.
+
+### What was not run
+
+The buffer, ingress, host interface and engine group were not run with the repair and the copy check. No
+hold figure is reported out of context.

@@ -194,9 +194,10 @@ nibbles before it never reach the modulator.
 
 A credit, initial-credit or refund job that is running when a flush starts
 finishes first, so no balance update is left half done. Such a job takes at
-most 9 tx cycles, so the flush must last at least that long. The sequencer
-holds it for the divider and edge steps at least (18 ref_clk cycles, 54 tx
-cycles). A charge in the first cycle of a flush is not written.
+most 9 tx cycles, so the flush must last at least that long. The framer sees
+the flush only during the edge step, because the edge clock and with it
+tx_clk are stopped during the divider step, so it lasts 9 ref_clk cycles, or
+about 27 tx cycles. A charge in the first cycle of a flush is not written.
 
 Checks
 ------

@@ -6,7 +6,10 @@ The plan was reviewed twice against the requirements, and each fault found is
 listed below with its fix and the test or run that covers it (none had run
 when this table was written, and "later" marks those not yet written). A
 later change to the plan, which shares one engine sequencer between four
-beams, got a review of its own, whose findings are in the second table.
+beams, got a review of its own, whose findings are in the second table. A
+proposed change that shares one transmit control between the eight framers
+(the document Shared framer control) was reviewed before any of it was built,
+and its findings are in the third table.
 
 .. list-table::
    :header-rows: 1
@@ -371,3 +374,113 @@ and the plan with these findings.
        the first cycle after it (later). Run: the framer unit testbench cuts
        a frame with a core reset and checks the cleared counts and the
        balance after it, and the top-level reset_tx case passes.
+
+Shared framer control
+---------------------
+
+The third full-width RTL packed to 106% of the device (runs/area, third round),
+and the eight framers hold 14,120 LUTs of it. The proposal in the document
+Shared framer control has one triplicated transmit control visit the eight
+beams in turn, two tx cycles each, with only the nibble shifter, check
+sequence and output register per beam. It was reviewed against the
+requirements, the plan and the specification before any of it was built, and
+the proposal was revised for each finding. None of it is built, so every test
+below is still to be written.
+
+.. list-table::
+   :header-rows: 1
+   :widths: 7 33 9 28 23
+
+   * - ID
+     - Failing case
+     - Severity
+     - Fix, or reason for none
+     - Test or run
+   * - F4-01
+     - Beam 2 is idle with no credit and holds P1 (64 bytes) when P2 (1,500
+       bytes) is written. The next visit fetches P2 over P1, so the
+       start sends P2's length with P1's words and every later packet is
+       off by one.
+     - serious
+     - A descriptor is fetched only when none is held.
+     - Framer group testbench case for this sequence (later).
+   * - F4-02
+     - A tx reset at header nibble 9 refunds a 64-byte frame, and a flush at
+       payload nibble 2 refunds it again, so the balance is 64 bytes
+       above what the modulator holds.
+     - serious
+     - A voted refundable flag, set by the start and cleared by a tx reset, a
+       flush and payload nibble 3, gates every refund.
+     - Framer group testbench case for this sequence (later).
+   * - F4-03
+     - A time-out ends with a start at an odd stall count. The compare chosen
+       in the start's own visit sets the time-out flag after the start
+       cleared it, and STATUS keeps it.
+     - serious
+     - The compare sets the flag only if the visit's next row still waits.
+     - Framer group testbench case for this sequence (later).
+   * - F4-04
+     - The flush lasts 27 tx cycles, not 54, so a clear walk tied to flush
+       cycles 6 to 37 leaves 11 count rows through a core reset.
+     - serious
+     - The walk runs to its end whatever the flush does, and host and count
+       jobs wait for it. The clock and reset plan gave 54 for today's
+       framer too and was corrected.
+     - Framer group testbench case for this sequence (later).
+   * - F4-05
+     - An upset in a single registered context address reads beam 3's row for
+       beam 2, which decodes as uncorrectable and resets beam 2's credit
+       accounting.
+     - serious
+     - Context addresses come combinationally from each copy's voted slot
+       counter.
+     - Framer group testbench case for this sequence (later).
+   * - F4-06
+     - A double error in a context row reloads power-on credits and zero
+       counts, so the balance climbs by 64 for each of thousands of
+       toggles and the Gray counts jump, which a core reset does not
+       recover.
+     - serious
+     - Three context LUT RAMs, one per copy, voted on read, so no row can fail
+       as a whole.
+     - Framer group testbench case for this sequence (later).
+   * - F4-07
+     - An upset in the single shared host request moves a write of
+       INITIAL_CREDITS from beam 2 to beam 3, with no sign on beam 2.
+     - serious
+     - One request set per host copy, voted where the job is chosen.
+     - Framer group testbench case for this sequence (later).
+   * - F4-08
+     - Error log units 0 to 15 are all taken, and a fifth unit bit does not fit
+       the log word's check bits.
+     - minor
+     - The framers report as unit 15 with address bit 19 set.
+     - Framer group testbench case for this sequence (later).
+   * - F4-09
+     - The tx side cannot tell when a held error address has crossed, and a
+       correction followed by a double error three cycles later gives a
+       half-changed address.
+     - minor
+     - One mailbox per report kind with a toggle handshake and lost counts.
+     - Framer group testbench case for this sequence (later).
+   * - F4-10
+     - The 143-bit context code needs a 76-input syndrome, 4 LUT levels, not 3,
+       so two stages reach 6 levels across copy regions.
+     - minor
+     - The context code is gone with F4-06, and the counter store's depths are
+       given.
+     - Framer group testbench case for this sequence (later).
+   * - F4-11
+     - A three-bit error in a beam and entry address can decode as a correction
+       of another row.
+     - minor
+     - The claim is limited to single-bit address errors, and every address is
+       voted.
+     - Framer group testbench case for this sequence (later).
+   * - F4-12
+     - The power-on and flush walks overlap on one counter at power-on, which
+       can leave rows unwritten and raise a false double error.
+     - minor
+     - The power-on walk takes precedence, and the slot counter runs during
+       tx_reset_por.
+     - Framer group testbench case for this sequence (later).

@@ -5,12 +5,15 @@ set -eu
 
 # first argument lint, verilator, icarus or all (default), then plusargs for the testbench;
 # ENGINE_BUILD names the build folder (default build/engine), ENGINE_FILES the source list,
-# ENGINE_GROUPS the first beams of the groups to simulate (default 0 4)
+# ENGINE_GROUPS the first beams of the groups to simulate (default 0 4), ENGINE_JOBS the
+# Verilator build jobs (default 4). "equivalence REVISION" runs the Verilator bench with the
+# engine RTL of a git revision beside the design and compares their outputs in every cycle.
 simulator=${1:-all}
 [ $# -gt 0 ] && shift
 case "$simulator" in
   lint|verilator|icarus|all) ;;
-  *) echo "usage: $0 [lint|verilator|icarus|all] [plusargs...]"; exit 2 ;;
+  equivalence) [ $# -gt 0 ] || { echo "usage: $0 equivalence REVISION [plusargs...]"; exit 2; } ;;
+  *) echo "usage: $0 [lint|verilator|icarus|all|equivalence REVISION] [plusargs...]"; exit 2 ;;
 esac
 output=${ENGINE_BUILD:-build/engine}/tb
 list=${ENGINE_FILES:-flow/ooc/engine_group.files}
@@ -21,6 +24,7 @@ waivers=""
 [ -f rtl/engine/engine_lint.vlt ] && waivers=rtl/engine/engine_lint.vlt
 status=0
 groups=${ENGINE_GROUPS:-0 4}
+jobs=${ENGINE_JOBS:-4}
 
 # run each Icarus group beside the Verilator runs, because each takes minutes alone
 if [ "$simulator" = all ]; then
@@ -88,12 +92,57 @@ if [ "$simulator" = lint ] || [ "$simulator" = all ]; then
   [ $status -eq 0 ] && echo "engine: lint and compile clean"
 fi
 
+if [ "$simulator" = equivalence ]; then
+  revision=$1
+  shift
+  baseline="$output/baseline"
+  rm -rf "$baseline"
+  mkdir -p "$baseline"
+
+  # take the revision's engine sources and prefix their module and package names with baseline_
+  echo "engine: baseline RTL from $revision"
+  engine_list=$(git show "$revision:flow/ooc/engine_group.files") \
+    || { echo "engine: no engine source list at $revision"; exit 1; }
+  baseline_sources=""
+  for file in $(echo "$engine_list" | grep '^rtl/engine/'); do
+    git show "$revision:$file" > "$baseline/$(basename "$file")" || { echo "engine: $file missing at $revision"; exit 1; }
+    baseline_sources="$baseline_sources $baseline/$(basename "$file")"
+  done
+  [ -n "$baseline_sources" ] || { echo "engine: no engine sources at $revision"; exit 1; }
+  rename=""
+  for name in $(sed -n -E 's/^[[:space:]]*(module|package)[[:space:]]+([A-Za-z_][A-Za-z0-9_]*).*/\2/p' $baseline_sources); do
+    rename="$rename s/\\b$name\\b/baseline_$name/g;"
+  done
+  sed -i -E "$rename" $baseline_sources
+
+  total_passed=0
+  total_failed=0
+  for first in $groups; do
+    echo "engine: building the comparison with Verilator, beams $first to $((first + 3))"
+    if verilator --binary --timing -DHQOS_UPSET -DENGINE_BASELINE -Wno-fatal -Wno-lint -Wno-style -O2 -j "$jobs" \
+         -GFIRST_BEAM=$first -Itb/unit/engine --top-module engine_tb -Mdir "$output/equivalence_$first" \
+         -o engine_tb $waivers $sources $baseline_sources tb/unit/engine/engine_tb.sv \
+         > "$output/equivalence_build_$first.log" 2>&1; then
+      simulate "$output/equivalence_$first.log" "$output/equivalence_$first/engine_tb" "$@"
+      finish "equivalence beams $first to $((first + 3))" "$(cat "$output/equivalence_$first.log.code")" \
+        "$output/equivalence_$first.log"
+    else
+      echo "engine: Verilator build failed"
+      tail -20 "$output/equivalence_build_$first.log"
+      total_failed=$((total_failed + 1))
+      status=1
+    fi
+  done
+  echo "equivalence: $total_passed passed, $total_failed failed"
+  exit $status
+fi
+
 if [ "$simulator" = verilator ] || [ "$simulator" = all ]; then
   total_passed=0
   total_failed=0
   for first in $groups; do
     echo "engine: building with Verilator, beams $first to $((first + 3))"
-    if verilator --binary --timing -DHQOS_UPSET -Wno-fatal -Wno-lint -Wno-style -O2 -j 4 \
+    if verilator --binary --timing -DHQOS_UPSET -Wno-fatal -Wno-lint -Wno-style -O2 -j "$jobs" \
          -GFIRST_BEAM=$first -Itb/unit/engine --top-module engine_tb -Mdir "$output/verilator_$first" \
          -o engine_tb $waivers $sources tb/unit/engine/engine_tb.sv > "$output/verilator_build_$first.log" 2>&1; then
       simulate "$output/verilator_$first.log" "$output/verilator_$first/engine_tb" "$@"

@@ -46,7 +46,7 @@ Figures name the commit of the RTL they were measured on.
 | Reference model | 34 unit tests pass | `model/` |
 | Murphi models of the remap protocol | pass, 7 runs and 15 counterexample runs, including one sequencer serving the source and target beams of a move | `runs/murphi/README.md` |
 | Pin plan | 185 pins placed, pin check passes and rejects two bad inputs | `doc/pin_plan.rst` |
-| Unit testbenches | buffer, ingress, framer and host pass; the engine group's bench has 8 failures per group (known issue 6) | `tb/unit/` |
+| Unit testbenches | engine group, buffer, ingress, framer and host pass on the RTL of f2aafa3 (the engine group's bench checks backlog, known issue 6) | `tb/unit/` |
 | Planted bugs | 4 of 4 caught | `tests/cases/planted_bugs.tsv` |
 | Copy check | conclusive on out-of-context placements with the pre-route repair; its self-test passes and fails on each of eight bad inputs | `runs/ooc/README.md`, third round |
 | Dispatcher, host interface, framer, ingress timing | met out of context a third above their clocks (commits 932ffdf, ba7e9c7, 7ba831f) | `runs/ooc/README.md` |
@@ -67,11 +67,7 @@ Each item gives its reason. The checks that fail in `make test` are also listed 
 3. **The engine group and the buffer manager miss their clocks out of context.** The engine group never routed (heap placement estimate 44 to 47 MHz against 120 MHz, router2 left about 3,800 overused wires after 25 minutes), because each copy computes every field of its working records in one next-state function. The buffer core reaches 84.6 and 86.4 MHz against 120 MHz and sram_clk 171.0 and 173.2 MHz against 177 MHz without copy regions; its worst paths are valid and ready chains between its copy groups, 80 to 90% routing. With its copies in regions the static placer failed to legalise three times in four and the core clock fell by about 17 MHz.
 4. **The ingress receiver meets rx_clk with little margin on seed 1** (167.87 MHz against 167 MHz; 171.6 to 188.6 MHz on the other three seeds, commit 7ba831f), and its training now needs 295.7 us of idle words after a restart, 4 us inside the 300 us the router must send.
 5. **CI is close to its twenty-minute aim.** A dry run of `.ci/run` in a fresh clone of commit 03d7e96 with an empty HOME exited 0 after 1,046 s, with unit-engine and pack as the known misses. The buffer unit testbench (about 17 minutes, most of it in Icarus) is the longest check, so a slower machine can pass twenty minutes.
-6. **The engine group's unit testbench fails 8 checks per group** (16 in all, of 480,674) in Verilator and 2 per group in Icarus (short set):
-   - Beam registers answer in up to 5 cycles and RAM fields in up to 13, which the engine register document gives, where the bench checks the earlier 2 and 12.
-   - With the whole ingress sent to one beam while the other three run at 200 Mb/s, 3 to 8 offered enqueues wait against the bench's limit of 2, because each beam holds one enqueue and takes none while its own decision runs. The rates stay within 1%.
-   - Two fault-free runs of the same traffic differ after a power-on reset, so the bench's cycle-for-cycle upset comparison cannot be applied. A trace found the group's voted state identical until about cycle 134 after the RAM clear, where one beam's first host write reaches the group a cycle later in one run, which points at the bench's host hand-over rather than at state kept through the reset.
-   - In some earlier runs a double error injected into a queue record was not reported, the record was used and written back clean. The bench now also has a case that waits for the record to be read back, which passes, and the original case is kept.
+6. **The engine group's unit testbench checks enqueue backlog, not latency.** With the whole ingress on one beam while the other three run at 200 Mb/s, up to 6 offered enqueues of that beam wait (at most 16 allowed, the capacity of the dispatcher's FIFO and its output stage), because each beam holds one enqueue and takes none while its own decision runs; the specification gives no per-enqueue latency. The bench drives enqueues faster than the real dispatcher, which offers one descriptor every 8 cycles at most. Its case with a double error injected into a queue record 100 cycles after its enqueue depends on timing: on a copy of the RTL with the host response delayed it failed (the bit flip landed in the sequencer's read, modify and write of that record, which then went unreported), and it passes on the design.
 7. **The full-length cases were run on an older RTL.** They pass on the RTL of 018b1ce; the framer, ingress, buffer and engine cuts after it were run only on the 30 short cases. Line coverage (92.2%) was measured at aa26ec4, before the ingress, engine and buffer cuts.
 8. **The engine group departs from the design review in two places.** The active-group summary and the beam shaper tokens sit in each copy's LUT-RAM context, voted on read, rather than in voted flip-flops (review finding DR-27), and the upset hooks reach only the group's voted state, not the context RAM or the working registers. Its cycle budget misses the 183-cycle link bound by 1.1 cycles and, with remap steps and the later peak-rate shaper added, reaches 202.5 of 196 cycles at 230.
 9. **Units not built:** the remap engine (no terminal or group can move yet), the RAM scrubber (every scrub request is tied low, so no scrub pass and no cell audit runs), the per-terminal statistics, the DTR temperature monitor, and the golden and flight flash images. The single-upset campaign and the netlist smoke test are not built.

@@ -8,7 +8,7 @@ UNITS   := engine buffer ingress framer host
 
 .PHONY: test lint lint-verilator lint-slang model-test docs-check pin-check constraint-check \
         units $(addprefix unit-,$(UNITS)) top-sim synth pack planted-bugs \
-        tmr-selftest pnr release model clean
+        tmr-selftest pnr netlist release model clean
 
 # checks run on every landing
 CHECKS := lint-verilator lint-slang model-test docs-check pin-check constraint-check \
@@ -96,7 +96,12 @@ pnr: $(BUILD)/synth/gigue_hqos.json
 	done; \
 	exit $$status
 
-release: pnr model
+# netlist smoke test on the whole-design synthesis, outside CI
+netlist: $(BUILD)/synth/gigue_hqos.json
+	$(MAKE) -C tb/top netlist BUILD=$(abspath $(BUILD))/top \
+	  NETLIST_JSON=$(abspath $(BUILD))/synth/gigue_hqos.json
+
+release: pnr model netlist
 	$(MAKE) -C tb/top release BUILD=$(abspath $(BUILD))/top
 
 model:

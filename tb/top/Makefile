@@ -21,7 +21,8 @@ VERILATOR_FLAGS = --cc --exe --build --timing --timescale 1ps/1ps -O3 --x-assign
 CASES_SHORT   = $(sort $(wildcard $(ROOT)/tests/cases/top/*.case))
 CASES_RELEASE = $(sort $(wildcard $(ROOT)/tests/cases/top/release/*.case))
 
-.PHONY: test primitives release coverage fourstate build trace clean
+.PHONY: test primitives release coverage fourstate build trace clean \
+        netlist netlist-build netlist-check netlist-smoke
 
 test: primitives $(BUILD)/sim/tb_top
 	@echo "top: running $(words $(CASES_SHORT)) short cases"
@@ -100,6 +101,87 @@ fourstate: $(RTL_LIST)
 	vvp -n $(BUILD)/fourstate/fourstate.vvp | tee $(BUILD)/fourstate/run.log
 	@grep -q '^fourstate: PASS' $(BUILD)/fourstate/run.log
 
+# Netlist smoke test, outside CI. The whole design is synthesized, written
+# back as Verilog and run in the pins-only mode with the ECP5 cell models of
+# the installed yosys. A copy with one framer's data pin stuck low must fail.
+NETLIST_BUILD   = $(BUILD)/netlist
+NETLIST_JSON   ?= $(NETLIST_BUILD)/synth/gigue_hqos.json
+NETLIST_TIMEOUT ?= 1800
+STUCK_BEAM      ?= 3
+CELL_LIBRARY    = $(shell yosys-config --datdir)/ecp5
+CELL_SOURCES    = $(CELL_LIBRARY)/common_sim.vh $(CELL_LIBRARY)/ccu2c_sim.vh
+NETLIST_MODELS  = $(MODELS) $(ROOT)/tb/netlist/dp16kd.sv
+IO_MODEL        = $(ROOT)/tb/netlist/trellis_io.sv
+CASES_NETLIST   = $(sort $(wildcard $(ROOT)/tests/cases/netlist/*.case))
+
+NETLIST_FLAGS = --cc --exe --build --timing --timescale 1ps/1ps -O3 --x-assign fast \
+  --x-initial unique -Wno-fatal -Wno-lint -Wno-style -Wno-TIMESCALEMOD -Wno-MULTIDRIVEN \
+  +define+NETLIST --top-module tb_top -j $(JOBS) -I$(CELL_LIBRARY) \
+  -CFLAGS "-O1 -std=c++17 -I$(ROOT)/model/include -I$(CURDIR)/harness" \
+  -LDFLAGS "$(abspath $(MODEL_LIB))"
+
+netlist: netlist-smoke
+
+netlist-build: $(NETLIST_BUILD)/good/tb_top
+
+$(NETLIST_JSON): $(RTL_LIST) $(RTL_SOURCES) $(ROOT)/flow/synth.sh
+	$(ROOT)/flow/synth.sh $(@D)
+
+# write the simulation netlist, and its copy with one beam data pin held low
+$(NETLIST_BUILD)/good/gigue_hqos.v: $(NETLIST_JSON)
+	@echo "netlist: writing the simulation netlist"
+	@mkdir -p $(@D)
+	start=$$(date +%s); \
+	TMPDIR=/tmp yosys -q -l $(@D)/write.log -p "read_json $<; write_verilog -noattr $@" || exit 1; \
+	echo "netlist: written in $$(( $$(date +%s) - start )) s"
+
+$(NETLIST_BUILD)/stuck/gigue_hqos.v: $(NETLIST_JSON)
+	@echo "netlist: writing a copy with beam_data[$(STUCK_BEAM)] stuck low"
+	@mkdir -p $(@D)
+	TMPDIR=/tmp yosys -q -l $(@D)/write.log -p "read_json $<; cd gigue_hqos_top; \
+	  connect -unset beam_data[$(STUCK_BEAM)]; connect -set beam_data[$(STUCK_BEAM)] 1'b0; cd; \
+	  write_verilog -noattr $@"
+
+# verilate one netlist with the testbench, the cell models and the board models
+# (the I/O buffer model comes first, and only it may replace a library cell)
+$(NETLIST_BUILD)/%/tb_top: $(NETLIST_BUILD)/%/gigue_hqos.v $(IO_MODEL) $(CELL_SOURCES) $(NETLIST_MODELS) \
+    tb_top.sv $(HARNESS) $(wildcard harness/*.h) $(MODEL_LIB)
+	@echo "netlist: verilating $(@D)/gigue_hqos.v"
+	start=$$(date +%s); \
+	verilator $(NETLIST_FLAGS) -Mdir $(@D)/obj $(IO_MODEL) $(CELL_SOURCES) $(NETLIST_MODELS) $< \
+	  tb_top.sv $(abspath $(HARNESS)) -o $(abspath $@) > $(@D)/build.log 2>&1 \
+	  || { tail -40 $(@D)/build.log; exit 1; }; \
+	if grep -- '-MODDUP' $(@D)/build.log | grep -v "module: 'TRELLIS_IO'"; then \
+	  echo "netlist: a cell model other than TRELLIS_IO is declared twice"; rm -f $@; exit 1; \
+	fi; \
+	echo "netlist: verilated in $$(( $$(date +%s) - start )) s"
+
+# the block RAM model on its own, in both simulators
+netlist-check: $(ROOT)/tb/netlist/dp16kd.sv $(ROOT)/tb/netlist/dp16kd_check.sv
+	@echo "netlist: checking the block RAM model"
+	@mkdir -p $(NETLIST_BUILD)/check
+	verilator --binary --timing --timescale 1ps/1ps -Wno-fatal -Wno-lint -Wno-style \
+	  --top-module dp16kd_check -Mdir $(NETLIST_BUILD)/check/obj -o check $^ \
+	  > $(NETLIST_BUILD)/check/build.log 2>&1 || { tail -20 $(NETLIST_BUILD)/check/build.log; exit 1; }
+	$(NETLIST_BUILD)/check/obj/check | tee $(NETLIST_BUILD)/check/verilator.log | grep 'dp16kd: [FP]'
+	@grep -q '^dp16kd: PASS' $(NETLIST_BUILD)/check/verilator.log
+	iverilog -g2012 -s dp16kd_check -o $(NETLIST_BUILD)/check/check.vvp $^
+	vvp -n $(NETLIST_BUILD)/check/check.vvp | tee $(NETLIST_BUILD)/check/icarus.log | grep 'dp16kd: [FP]'
+	@grep -q '^dp16kd: PASS' $(NETLIST_BUILD)/check/icarus.log
+
+# The good netlist must pass every case. The stuck copy must fail each case
+# with packets of the stuck beam lost, and for no other reason than a check.
+netlist-smoke: netlist-check $(NETLIST_BUILD)/good/tb_top $(NETLIST_BUILD)/stuck/tb_top
+	@echo "netlist: running $(words $(CASES_NETLIST)) cases on the netlist"
+	python3 run_cases.py --simulator $(NETLIST_BUILD)/good/tb_top --jobs $(JOBS) \
+	  --timeout $(NETLIST_TIMEOUT) --log-dir $(NETLIST_BUILD)/logs $(CASES_NETLIST)
+	@echo "netlist: running the cases on the copy with beam_data[$(STUCK_BEAM)] stuck, each must fail"
+	python3 run_cases.py --simulator $(NETLIST_BUILD)/stuck/tb_top --jobs $(JOBS) \
+	  --timeout $(NETLIST_TIMEOUT) --log-dir $(NETLIST_BUILD)/logs-stuck $(CASES_NETLIST) \
+	  > $(NETLIST_BUILD)/stuck.log; cat $(NETLIST_BUILD)/stuck.log
+	python3 $(ROOT)/tb/netlist/expect_failure.py --runner-log $(NETLIST_BUILD)/stuck.log \
+	  --log-dir $(NETLIST_BUILD)/logs-stuck --beam $(STUCK_BEAM) $(CASES_NETLIST)
+
 clean:
 	rm -rf $(BUILD)/sim $(BUILD)/coverage $(BUILD)/fourstate $(BUILD)/primitives $(BUILD)/trace \
-	  $(BUILD)/logs $(BUILD)/logs-release
+	  $(BUILD)/logs $(BUILD)/logs-release $(NETLIST_BUILD)

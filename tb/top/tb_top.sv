@@ -50,6 +50,49 @@ module tb_top (
     .sram1_oe_n   (sram1_oe_n)
   );
 
+`ifdef NETLIST
+  // The netlist has no internal names, so the SRAM models take sram_clk and
+  // the FPGA's DQ drive from the pins. The forwarded clock leaves 20 PLL
+  // steps (4,687.5 ps) after sram_clk, so sram_clk is the forwarded clock
+  // delayed by the rest of its 7,500 ps period. The FPGA drive is seen only
+  // while the SRAM model leaves DQ free, so a drive that starts inside an
+  // SRAM read shows up when the read ends.
+  localparam int SRAM_CLOCK_LAG = 2812;
+
+  logic sram0_clock_at_fpga, sram1_clock_at_fpga;
+  logic fpga_drives_0, fpga_drives_1;
+
+  transport_delay #(.WIDTH(2)) sram_clock_recovery (
+    .delay(SRAM_CLOCK_LAG), .in({sram1_clock, sram0_clock}),
+    .out({sram1_clock_at_fpga, sram0_clock_at_fpga}));
+
+  assign fpga_drives_0 = !sram_0.view_on && sram0_dq[0] !== 1'bz;
+  assign fpga_drives_1 = !sram_1.view_on && sram1_dq[0] !== 1'bz;
+
+  sram_model #(.CHIP(0)) sram_0 (
+    .clock  (sram0_clock),
+    .ce_n   (sram0_ce_n),
+    .we_n   (sram0_we_n),
+    .adv_n  (sram0_adv_n),
+    .oe_n   (sram0_oe_n),
+    .address(sram0_address),
+    .dq     (sram0_dq),
+    .fpga_clock(sram0_clock_at_fpga),
+    .fpga_drive(fpga_drives_0)
+  );
+
+  sram_model #(.CHIP(1)) sram_1 (
+    .clock  (sram1_clock),
+    .ce_n   (sram1_ce_n),
+    .we_n   (sram1_we_n),
+    .adv_n  (sram1_adv_n),
+    .oe_n   (sram1_oe_n),
+    .address(sram1_address),
+    .dq     (sram1_dq),
+    .fpga_clock(sram1_clock_at_fpga),
+    .fpga_drive(fpga_drives_1)
+  );
+`else
   sram_model #(.CHIP(0)) sram_0 (
     .clock  (sram0_clock),
     .ce_n   (sram0_ce_n),
@@ -74,6 +117,8 @@ module tb_top (
     .fpga_drive(!dut.buffer.controller.data_pins[0].data1_pad.tristate_reg)
   );
 
+`endif
+
   // Report DQ contention, which each SRAM model finds at its own pins and at
   // the FPGA pins
   import "DPI-C" function void harness_failure(input string message);
@@ -92,6 +137,48 @@ module tb_top (
     if (contention > 0 && contention <= 3)
       harness_failure($sformatf("an SRAM and the FPGA both drive DQ at %0t ps", $realtime));
 
+  // Tell the harness which build it runs
+  export "DPI-C" function tb_pins_only;
+
+  function int tb_pins_only();
+`ifdef NETLIST
+    return 1;
+`else
+    return 0;
+`endif
+  endfunction
+
+`ifdef NETLIST
+  // Only the pins exist, so nothing can be flipped or forced inside
+  export "DPI-C" function tb_flip_ram;
+  export "DPI-C" function tb_force_unlock;
+  export "DPI-C" function tb_clock_edges;
+
+  import "DPI-C" function void tb_engine_problem(input string message);
+
+  function void tb_flip_ram(input int beam, input int ram, input int address, input int bit_index);
+    tb_engine_problem("an engine RAM bit flip needs the RTL build");
+  endfunction
+
+  function void tb_force_unlock(input int pll, input int value);
+    tb_engine_problem("a forced PLL unlock needs the RTL build");
+  endfunction
+
+  // Count the clocks that leave on pins, rx_clk as half the ingress clock
+  longint rx_edges = 0, tx_edges = 0, sram_edges = 0;
+
+  always @(posedge rx_clock) rx_edges <= rx_edges + 1;
+  always @(posedge beam_clock[0]) tx_edges <= tx_edges + 1;
+  always @(posedge sram0_clock) sram_edges <= sram_edges + 1;
+
+  function void tb_clock_edges(output longint rx, output longint tx, output longint sram,
+                               output longint core);
+    rx   = rx_edges / 2;
+    tx   = tx_edges;
+    sram = sram_edges;
+    core = -1;
+  endfunction
+`else
   // Flip one stored bit of an engine RAM, as an upset would
   export "DPI-C" function tb_flip_ram;
   export "DPI-C" function tb_force_unlock;
@@ -366,4 +453,5 @@ module tb_top (
         end
       end
   end
+`endif
 endmodule

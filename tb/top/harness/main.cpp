@@ -38,6 +38,11 @@ long long tx_resets_taken = 0;
 Time core_reset_end_time = 0, last_request_time = 0;
 long long engine_enqueues[8] = {}, engine_commits[8] = {};
 
+// In the pins-only mode the harness drives and checks the top-level ports
+// alone. The netlist build always runs in it, and +pins_only selects it in
+// the RTL build, where every event from inside the design is then ignored.
+bool pins_only = false, pins_only_build = false;
+
 Time now() { return current_time; }
 
 namespace reg = registers;
@@ -55,6 +60,7 @@ void tb_flip_ram(int beam, int ram, int address, int bit_index);
 void tb_force_unlock(int pll, int value);
 void tb_clock_edges(long long *rx, long long *tx, long long *sram, long long *core);
 int tb_contention();
+int tb_pins_only();
 }
 
 class Bench {
@@ -141,6 +147,9 @@ Bench::Bench(const Case &setup, int argc, char **argv)
   context_->timeunit(-12);
   context_->timeprecision(-12);
   top_.reset(new Vtb_top(context_.get(), "TOP"));
+  svSetScope(svGetScopeFromName("TOP.tb_top"));
+  pins_only_build = tb_pins_only() != 0;
+  pins_only = pins_only_build || context_->commandArgsPlusMatch("pins_only")[0] != '\0';
   link_.reset(new LinkTransmitter(scheduler_, &top_->rx_clock, &top_->rx_lane));
   spi_.reset(new SpiHost(scheduler_, &top_->spi_sck, &top_->spi_cs_n, &top_->spi_mosi,
                          &top_->spi_miso));
@@ -652,6 +661,12 @@ void Bench::reset_sweep(int count) {
 // packets at both ends of the window.
 void Bench::check_backlog(const char *when) {
   const hqos::Model &model = scoreboard().model;
+  if (pins_only) {
+    scoreboard().problem("rate", format("the backlog check at the %s of the rate window needs the "
+                                        "model in lockstep, which the pins-only mode leaves out",
+                                        when));
+    return;
+  }
   for (int beam = 0; beam < 8; beam++) {
     if (!case_.beams[beam].check_rate || !scoreboard().in_lockstep(beam))
       continue;
@@ -694,6 +709,15 @@ void Bench::action(const Action &item) {
       text += part + " ";
     return text;
   }());
+
+  // These reach inside the design or need its internal events
+  bool inside = verb == "ram" || verb == "reset_sweep" ||
+                (verb == "reset" && words.size() > 1 && (words[1] == "pll" || words[1] == "tx"));
+  if (pins_only && inside) {
+    scoreboard().problem("pins-only", "action '" + verb + (words.size() > 1 ? " " + words[1] : "") +
+                                          "' needs access inside the design");
+    return;
+  }
 
   if (verb == "stall") {
     // stall <beams> <microseconds>
@@ -971,12 +995,14 @@ void Bench::final_checks() {
               (unsigned long long)sent_good_, (unsigned long long)sent_bad_crc_,
               (unsigned long long)sent_truncated_, (unsigned long long)sent_unmapped_,
               board.delivered_count(), board.decisions()));
-  note(format("inside: %lld ingress starts, %lld good finishes, %lld descriptors", ingress_starts,
-              ingress_good, descriptors));
-  for (int beam = 0; beam < 8; beam++)
-    note(format("inside: beam %d %lld enqueues, %lld dequeues", beam, engine_enqueues[beam],
-                engine_commits[beam]));
-  if (board.decisions() == 0 && case_.lockstep)
+  if (!pins_only) {
+    note(format("inside: %lld ingress starts, %lld good finishes, %lld descriptors", ingress_starts,
+                ingress_good, descriptors));
+    for (int beam = 0; beam < 8; beam++)
+      note(format("inside: beam %d %lld enqueues, %lld dequeues", beam, engine_enqueues[beam],
+                  engine_commits[beam]));
+  }
+  if (board.decisions() == 0 && case_.lockstep && !pins_only)
     board.problem("lockstep", "no dequeue decision was compared with the model");
   if (case_.register_sweep)
     register_sweep();
@@ -995,6 +1021,11 @@ void Bench::expect_register(uint32_t address, uint32_t expected, const char *nam
 void Bench::register_sweep() {
   note("register sweep");
 
+  // Without the events inside the design, every good frame to a mapped
+  // terminal must have become a descriptor, which the no-loss check backs.
+  long long expected_descriptors = pins_only ? (long long)sent_good_ : descriptors;
+  long long expected_good_frames = pins_only ? (long long)(sent_good_ + sent_unmapped_) : ingress_good;
+
   // global registers and the error log
   expect_register(reg::VERSION, reg::VERSION_VALUE, "VERSION");
   write(reg::ALARM_MASK, 0x15);
@@ -1012,7 +1043,7 @@ void Bench::register_sweep() {
 
   // terminal map and dispatcher
   expect_register(reg::MAP_STATUS, 1, "MAP_STATUS");
-  expect_register(reg::DISPATCH_COUNT, uint32_t(descriptors), "DISPATCH_COUNT");
+  expect_register(reg::DISPATCH_COUNT, uint32_t(expected_descriptors), "DISPATCH_COUNT");
   expect_register(reg::DROP_COUNT, 0, "DROP_COUNT");
   expect_register(reg::ENGINE_FIFO, 0, "ENGINE_FIFO");
   for (int beam = 0; beam < 8; beam++)
@@ -1037,10 +1068,10 @@ void Bench::register_sweep() {
   uint32_t admitted = read(reg::buffer_counter(0));
   uint32_t stored = read(reg::buffer_counter(1));
   uint32_t error_drops = read(reg::buffer_counter(4));
-  if (stored != uint32_t(descriptors) || admitted != stored + error_drops)
+  if (stored != uint32_t(expected_descriptors) || admitted != stored + error_drops)
     scoreboard().problem("registers", format("buffer: %u admitted, %u stored, %u dropped by errors, "
-                                             "%lld descriptors seen",
-                                             admitted, stored, error_drops, descriptors));
+                                             "%lld descriptors expected",
+                                             admitted, stored, error_drops, expected_descriptors));
   expect_register(reg::buffer_counter(2), uint32_t(sent_unmapped_), "buffer unmapped drops");
   note(format("buffer: %u refused, SRAM %u corrected %u uncorrected, %u link votes, error "
               "address %05x, audit %08x %u %u",
@@ -1090,6 +1121,18 @@ void Bench::register_sweep() {
       expect_register(reg::terminal_field(beam, slot, reg::TERMINAL_CLASS_QUANTUM + c - 1),
                       uint32_t(setup.class_quantum[c]), "TERMINAL_CLASS_QUANTUM");
 
+    // A drained terminal and its queues read zero, which the pins-only mode
+    // checks in place of the model's values.
+    if (pins_only) {
+      expect_register(reg::terminal_field(beam, slot, reg::TERMINAL_DEFICIT), 0, "terminal deficit");
+      expect_register(reg::terminal_field(beam, slot, reg::TERMINAL_CELLS), 0, "terminal cells");
+      for (int c = 0; c < 4; c++) {
+        expect_register(reg::queue_field(beam, slot * 4 + c, reg::QUEUE_PACKETS), 0, "queue packets");
+        expect_register(reg::queue_field(beam, slot * 4 + c, reg::QUEUE_DEFICIT), 0, "queue deficit");
+      }
+      continue;
+    }
+
     // deficits, cell counts and queue records against the reference model
     if (!scoreboard().in_lockstep(beam))
       continue;
@@ -1129,7 +1172,7 @@ void Bench::register_sweep() {
   }
 
   // ingress counters of a clean link
-  expect_register(reg::INGRESS_PACKETS, uint32_t(ingress_good), "ingress PACKETS");
+  expect_register(reg::INGRESS_PACKETS, uint32_t(expected_good_frames), "ingress PACKETS");
   for (uint32_t index : {0x0Au, 0x0Bu, 0x0Cu, 0x0Eu})
     expect_register(reg::region(1) | index, 0, "ingress error counter");
   note(format("ingress: bytes %u (high %u), align failures %u", read(reg::region(1) | 0x08),
@@ -1149,6 +1192,8 @@ void Bench::register_sweep() {
 
 int Bench::run() {
   note(format("case %s: %s", case_.name.c_str(), case_.title.c_str()));
+  if (pins_only)
+    note("pins-only mode: no lockstep with the model, no access inside the design");
   bool ready = bring_up();
   if (ready)
     configure();
@@ -1225,65 +1270,96 @@ extern "C" {
 
 void harness_failure(const char *message) { scoreboard().problem("pin timing", message); }
 
-void tb_engine_problem(const char *message) { scoreboard().problem("engine watch", message); }
+void tb_engine_problem(const char *message) {
+  if (tb::pins_only && !tb::pins_only_build)
+    return;
+  scoreboard().problem("engine watch", message);
+}
 
 static bool core_in_reset = true;
 
 
 void tb_core_cycle(long long cycle, svBit in_reset) {
+  if (tb::pins_only)
+    return;
   if (core_in_reset && !in_reset)
     scoreboard().core_reset(cycle);
   core_in_reset = in_reset;
 }
 
 void tb_engine_config(int beam, long long cycle, int increment, int burst) {
+  if (tb::pins_only)
+    return;
   scoreboard().engine_config(beam, cycle, increment, burst);
 }
 
 void tb_engine_enqueue(int beam, long long cycle, int slot, int class_id, int length, int cells) {
+  if (tb::pins_only)
+    return;
   engine_enqueues[beam]++;
   scoreboard().engine_enqueue(beam, cycle, slot, class_id, length, cells);
 }
 
 void tb_engine_link(int beam, long long cycle, int slot, int class_id, int length, int failed) {
+  if (tb::pins_only)
+    return;
   scoreboard().engine_link(beam, cycle, slot, class_id, length, failed);
 }
 
 void tb_engine_refresh(int beam, long long cycle, int group) {
+  if (tb::pins_only)
+    return;
   scoreboard().engine_refresh(beam, cycle, group);
 }
 
 void tb_engine_counts(int beam, long long cycle, int consumed, int completed) {
+  if (tb::pins_only)
+    return;
   scoreboard().engine_counts(beam, cycle, consumed, completed);
 }
 
 void tb_engine_decision(int beam, long long cycle, long long tokens) {
+  if (tb::pins_only)
+    return;
   scoreboard().engine_decision_start(beam, cycle, tokens);
 }
 
 void tb_engine_commit(int beam, long long cycle, int slot, int class_id, int length,
                       int sequence_number, int want_next) {
+  if (tb::pins_only)
+    return;
   engine_commits[beam]++;
   scoreboard().engine_commit(beam, cycle, slot, class_id, length, sequence_number, want_next);
 }
 
 void tb_engine_no_send(int beam, long long cycle, int room_wait) {
+  if (tb::pins_only)
+    return;
   scoreboard().engine_no_send(beam, cycle, room_wait);
 }
 
-void tb_tx_reset_taken() { tb::tx_resets_taken++; }
+void tb_tx_reset_taken() {
+  if (!tb::pins_only)
+    tb::tx_resets_taken++;
+}
 
 void tb_core_reset_end(long long cycle) {
+  if (tb::pins_only)
+    return;
   tb::core_reset_end_cycle = cycle;
   tb::core_reset_end_time = tb::now();
 }
 
 void tb_host_request(long long cycle, int, int) {
+  if (tb::pins_only)
+    return;
   tb::last_request_cycle = cycle;
   tb::last_request_time = tb::now();
 }
 
 void tb_reset_event(const char *message, int violation) {
+  if (tb::pins_only)
+    return;
   if (violation)
     scoreboard().problem("reset port", message);
   else
@@ -1292,6 +1368,8 @@ void tb_reset_event(const char *message, int violation) {
 
 void tb_ingress_beat(long long, int start, int finish, int good, int terminal, int class_id,
                      int length) {
+  if (tb::pins_only)
+    return;
   if (getenv("TB_DEBUG") && ingress_starts < 12)
     note(format("ingress beat: start %d finish %d good %d terminal %d class %d length %d", start,
                 finish, good, terminal, class_id, length));
@@ -1299,7 +1377,10 @@ void tb_ingress_beat(long long, int start, int finish, int good, int terminal, i
   ingress_good += finish && good;
 }
 
-void tb_descriptor(long long, int, int, int, int, int) { descriptors++; }
+void tb_descriptor(long long, int, int, int, int, int) {
+  if (!tb::pins_only)
+    descriptors++;
+}
 }
 
 int main(int argc, char **argv) {

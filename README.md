@@ -31,7 +31,8 @@ Other targets, outside CI:
 | Target | What it does |
 |---|---|
 | `make pnr` | place and route of the whole design on seeds 1 to 4 side by side, with a timing summary and the copy check of `scripts/tmr_check.py` on each seed; passes when the committed seed 1 and at least one other meet every clock and every seed passes the copy check |
-| `make release` | `pnr`, then the full-length testbench set with line coverage |
+| `make netlist` | the netlist smoke test: the whole-design synthesis written as a Verilog netlist with the installed yosys ECP5 cell models, built in Verilator and run on one clean-traffic case in the testbench's pins-only mode, and a copy with one beam output stuck low that must fail (about 48 minutes) |
+| `make release` | `pnr`, `model` and `netlist`, then the full-length testbench set with line coverage |
 | `make model` | the Murphi models of the remap protocol (Debian package rumur) |
 
 Tools expected on the machine: yosys 0.69 with `read_slang`, nextpnr-ecp5 0.11, ecppack, Verilator 5.046, Icarus Verilog 13, and the Trellis database. `make model` installs rumur from Debian when it is missing. docutils comes from PyPI.
@@ -56,6 +57,7 @@ Figures name the commit of the RTL they were measured on.
 | Whole-design place and route | not possible, the design does not fit | |
 | Top-level testbench | 30 of 30 short cases pass (commit f2aafa3) | `tb/top/README.rst` |
 | Full-length cases | 4 of 4 pass (RTL of commit 018b1ce, after two cases were sized to their traffic) | `runs/release/README.md` |
+| Netlist smoke test | passes on the synthesized netlist of commit aa26ec4 and fails on its copy with beam_data[3] stuck low | `tb/top/README.rst` |
 | Line coverage | 92.2% of 3,927 RTL lines against 90% over the 30 short cases (commit aa26ec4) | `make -C tb/top coverage` |
 
 ## Known issues
@@ -70,7 +72,7 @@ Each item gives its reason. The checks that fail in `make test` are also listed 
 6. **The engine group's unit testbench checks enqueue backlog, not latency.** With the whole ingress on one beam while the other three run at 200 Mb/s, up to 6 offered enqueues of that beam wait (at most 16 allowed, the capacity of the dispatcher's FIFO and its output stage), because each beam holds one enqueue and takes none while its own decision runs; the specification gives no per-enqueue latency. The bench drives enqueues faster than the real dispatcher, which offers one descriptor every 8 cycles at most. Its case with a double error injected into a queue record 100 cycles after its enqueue depends on timing: on a copy of the RTL with the host response delayed it failed (the bit flip landed in the sequencer's read, modify and write of that record, which then went unreported), and it passes on the design.
 7. **The full-length cases were run on an older RTL.** They pass on the RTL of 018b1ce; the framer, ingress, buffer and engine cuts after it were run only on the 30 short cases. Line coverage (92.2%) was measured at aa26ec4, before the ingress, engine and buffer cuts.
 8. **The engine group departs from the design review in two places.** The active-group summary and the beam shaper tokens sit in each copy's LUT-RAM context, voted on read, rather than in voted flip-flops (review finding DR-27), and the upset hooks reach only the group's voted state, not the context RAM or the working registers. Its cycle budget misses the 183-cycle link bound by 1.1 cycles and, with remap steps and the later peak-rate shaper added, reaches 202.5 of 196 cycles at 230.
-9. **Units not built:** the remap engine (no terminal or group can move yet), the RAM scrubber (every scrub request is tied low, so no scrub pass and no cell audit runs), the per-terminal statistics, the DTR temperature monitor, and the golden and flight flash images. The single-upset campaign and the netlist smoke test are not built.
+9. **Units not built:** the remap engine (no terminal or group can move yet), the RAM scrubber (every scrub request is tied low, so no scrub pass and no cell audit runs), the per-terminal statistics, the DTR temperature monitor, and the golden and flight flash images. The single-upset campaign is not built.
 10. **The copy check needs a repair step that nextpnr should not need.** nextpnr's refinement placer pushes copy cells out of their rectangles (up to 148 on one engine seed), so `flow/copy_repair.py` moves them back before routing, which cost up to 5 MHz in one dispatcher run. Carry and LUT RAM cells cannot be moved by it, and the carry cells that the packer adds are not constrained. The check matches voter inputs by function, not by name, so a vote over mismatched bits of the three copies would pass. It has not run on a whole-design placement.
 11. **Exposures beyond the specification's list:** between the ingress CRC check and the SRAM check bits (the ingress datapath registers, the 16-entry ingress FIFO, the output-stage beats and the buffer staging RAM) and in the framer data FIFO and its nibble shifter, an upset corrupts one packet that still leaves with a good CRC and is not counted. Carrying the received CRC to a second check before SECDED encoding, and parity on the framer FIFO words, would close them; both change interfaces and need review. The framer's frame-error flag, its core-side host job registers and the buffer's counters are single.
 12. **Terminal DRR falls back to per-packet round robin** while link returns are slower than the group's decisions and another terminal is active, because a terminal whose queues only wait for their next head loses its turn at the next decision. This was found in the first-round engine and not re-checked in the group.
@@ -83,6 +85,7 @@ Each item gives its reason. The checks that fail in `make test` are also listed 
 19. **The remap cases of the review (DR-01 to DR-04, DR-19, DR-20, DR-22, DR-24) are checked only in the Murphi models** until the remap engine exists.
 20. **The rate check is biased by long packets at the window ends.** With a 1,000 us window and 2 KB packets a beam measured +1.12% while every decision matched the model, so the max_lengths case uses a 2,200 us window.
 21. **`flow/ooc/copy_regions.py` matches only copies at the top of a unit**, so the host interface, whose copies are nested, ran out of context without copy regions, and the static placer does not legalise the buffer with its copies in regions.
+22. **The netlist smoke test checks function only, on one case.** Its cell models have no delays and no GSR, the netlist is not placed, and the case has no resets, errors or rate check. It uses its own block RAM model (the installed yosys declares DP16KD as an empty box), which follows the same mapping assumptions as synthesis, and its own TRELLIS_IO model, because Verilator rejects the yosys one on the SRAM data pins. It does not compile in Icarus within 15 minutes, and its pins-only mode sees an FPGA drive of DQ that starts inside an SRAM read only when the read ends.
 
 ## Layout
 

@@ -9,7 +9,10 @@ later change to the plan, which shares one engine sequencer between four
 beams, got a review of its own, whose findings are in the second table. A
 proposed change that shares one transmit control between the eight framers
 (the document Shared framer control) was reviewed before any of it was built,
-and its findings are in the third table.
+and its findings are in the third table. The engine group's sequencer copy
+rebuilt to a LUT budget (the document Engine group sequencer datapath) does not
+change the architecture, but was reviewed the same way, with the findings in
+the fourth table.
 
 .. list-table::
    :header-rows: 1
@@ -484,3 +487,113 @@ below is still to be written.
      - The power-on walk takes precedence, and the slot counter runs during
        tx_reset_por.
      - Framer group testbench case for this sequence (later).
+
+Engine group sequencer datapath
+-------------------------------
+
+The engine groups hold 53% of the third full-width RTL (runs/area, third
+round), spread over a dozen functions of each copy's next-state logic. The
+design in the document Engine group sequencer datapath rebuilds the copy with one
+RAM read per step, one shared datapath and a one-hot step register, for the
+same decisions as the reference model. It was reviewed before any of it was
+built and revised for each finding. The revised design still misses its
+copy target (2,983 LUTs against 2,500) and the group limit (12,486 against
+12,000), and its worst-case cycle budget misses the link and framer bounds.
+None of it is built, so every test below is still to be written.
+
+.. list-table::
+   :header-rows: 1
+   :widths: 7 33 9 28 23
+
+   * - ID
+     - Failing case
+     - Severity
+     - Fix, or reason for none
+     - Test or run
+   * - E3-01
+     - Terminals 5 and 7 share a child word. Terminal 5 fails its deficit test
+       after its bit was tentatively cleared, terminal 7 is sent, and
+       the bitmap write clears both bits, so terminal 5's packets are
+       never sent again.
+     - serious
+     - Bits are cleared only at the update, for the terminal actually sent, and
+       searches wrap over the 256 slots with the start slot last.
+     - Engine group testbench case for this sequence (later).
+   * - E3-02
+     - An enqueue's link write leaves before the queue word's error flags, so a
+       double error in the tail index sends three link copies into
+       another queue's slot.
+     - serious
+     - The link word is formed only from a clean queue word and its valid
+       raised only after the terminal word's flags are clean.
+     - Engine group testbench case for this sequence (later).
+   * - E3-03
+     - The host field multiplexer reads one copy's single working registers, so
+       one upset reaches all three responses.
+     - serious
+     - The beam-register fields are voted over the three copies at the
+       multiplexer input.
+     - Engine group testbench case for this sequence (later).
+   * - E3-04
+     - The shared decoder's address bits and the raw-register clears come from
+       single registers, so one upset turns a good word into a double
+       error or ORs two codewords.
+     - serious
+     - Both come from votes of the three copies' read pipes.
+     - Engine group testbench case for this sequence (later).
+   * - E3-05
+     - The core-reset clear reads a terminal row a cycle through one record
+       register, so each row gets its neighbour's configuration or
+       flags.
+     - serious
+     - One row every 2 cycles, 2,178 cycles in all.
+     - Engine group testbench case for this sequence (later).
+   * - E3-06
+     - A refresh write in beam 0's service cycle is cleared with the posts, so
+       beams 0 and 4 lose the committed bit at every on-time burst.
+     - serious
+     - A post set in the clearing cycle survives, and no decision starts while
+       its refresh is pending.
+     - Engine group testbench case for this sequence (later).
+   * - E3-07
+     - A start delayed by one cycle moves a commit or a scrub index update into
+       another beam's service cycle.
+     - serious
+     - The operation waits for its beam's next service cycle.
+     - Engine group testbench case for this sequence (later).
+   * - E3-08
+     - Find-first-set takes 10 LUT levels and the group pick 17, not 5 and 6.
+     - minor
+     - The context is read a cycle earlier and the pick registered; a search
+       trial gives 6 levels.
+     - Engine group testbench case for this sequence (later).
+   * - E3-09
+     - The cycle budget was not taken on the worst sustained mix.
+     - minor
+     - 181.3 of 196 cycles on that mix, and the link and framer bounds are
+       missed by 13.9 and 9.7 cycles with remap imports.
+     - Engine group testbench case for this sequence (later).
+   * - E3-10
+     - The group pick, the address table and the queue head sources are
+       budgeted below their measured cost.
+     - minor
+     - The measured figures are carried: 2,983 LUTs a copy, 12,486 a group,
+       above both targets.
+     - Engine group testbench case for this sequence (later).
+   * - E3-11
+     - The error flags take 6 levels, not 3.
+     - minor
+     - Corrected; they have their own cycle.
+     - Engine group testbench case for this sequence (later).
+   * - E3-12
+     - A host read of a RAM field passes 9 levels in one cycle.
+     - minor
+     - The decoded word is registered per copy and the field selected from
+       their vote, within 9 cycles.
+     - Engine group testbench case for this sequence (later).
+   * - E3-13
+     - Moves have no path to write a terminal's or group's configuration.
+     - minor
+     - Remap writes configuration through host field writes, at most one
+       terminal per 1,150 cycles.
+     - Engine group testbench case for this sequence (later).

@@ -2,7 +2,7 @@
 
 gigue-hqos is the flight image of a LEO broadband payload's hierarchical QoS scheduler on a Lattice LFE5U-85F-8BG381. Traffic from the on-board router arrives on a four-lane LVDS link, is classed by DSCP, stored in two external SRAMs as chains of 64-byte cells, scheduled per beam through a tree of 16 groups, 256 terminals and 4 classes, and sent to eight beam modulators on LVDS links with credit return. Control logic is triplicated with voters and the on-chip RAMs carry SECDED.
 
-The design is described in the documents under `doc/`: the gigue-hqos specification, the gigue-hqos interface (ports, pins and registers), the pin and bank plan, the clock and reset plan, and the design review. Shared framer control is a proposed change, reviewed but not built. Everything is SystemVerilog, built with yosys (`read_slang`), nextpnr-ecp5, Verilator and Icarus.
+The design is described in the documents under `doc/`: the gigue-hqos specification, the gigue-hqos interface (ports, pins and registers), the pin and bank plan, the clock and reset plan, and the design review. Shared framer control and Engine group sequencer datapath are proposed designs, reviewed but not built. Everything is SystemVerilog, built with yosys (`read_slang`), nextpnr-ecp5, Verilator and Icarus.
 
 ## Test command
 

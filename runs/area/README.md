@@ -337,8 +337,10 @@ copy groups so that signals between them need no output voters is the next struc
 A shared transmit control for the eight framers (step F4) is estimated at about 8,760 LUTs for the
 eight, against 14,120 now.
 
-With E3 at its budget (12,000 a group) and F4 as estimated, the design would pack to about 61,000
-(73%) before the remap engine, the scrubber and the statistics.
+The two designs for these steps (the documents Engine group sequencer datapath and Shared framer
+control, both reviewed and revised, neither built) estimate 12,486 LUTs a group and about 8,830 for
+the eight framers. With both, the design would pack to about 62,000 (74%) before the remap engine,
+the scrubber and the statistics.
 
 ### What was not measured
 

@@ -32,3 +32,19 @@ expects after its excuse point.
 ## Not run
 
 The release set was not run on any later RTL, and line coverage of these cases was not measured.
+
+## Run on the RTL of f2aafa3
+
+The same four cases were run again on the top-level testbench built at commit ffcaf8c, whose RTL is that
+of f2aafa3 (the third round of unit cuts), four cases side by side. All four pass.
+
+| Case | Time | Largest beam rate error | Packets sent, delivered |
+|---|---|---|---|
+| line_rate_64_long | 69 s | 0.029% | 6,250, 6,250 |
+| line_rate_65_long | 70 s | 0.055% | 6,154, 6,154 |
+| mixed_long | 126 s | 0.534% | 786, 786 |
+| fill_store | 1,130 s | (no rate window) | 48,438 sent, 47,790 admitted and delivered |
+
+Line coverage over the 30 short cases on the same build is 3,720 of 4,020 RTL lines (92.5%, target 90%),
+and the four-state Icarus run (`make -C tb/top fourstate`) saw no unknown control output in 2,200 samples
+after reset. Coverage of the full-length cases was not measured.

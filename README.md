@@ -43,7 +43,7 @@ Figures name the commit of the RTL they were measured on.
 
 | Item | State | Source |
 |---|---|---|
-| Specification, interface, pin plan, clock and reset plan, review table | written, with the shared engine sequencer change and its review (DR-23 to DR-29) | this tree |
+| Specification, interface, pin plan, clock and reset plan, review table | written, with the shared engine sequencer change and its review (DR-23 to DR-29), and the reviews of the two proposed designs (F4-01 to F4-12, E3-01 to E3-13) | this tree |
 | Reference model | 34 unit tests pass | `model/` |
 | Murphi models of the remap protocol | pass, 7 runs and 15 counterexample runs, including one sequencer serving the source and target beams of a move | `runs/murphi/README.md` |
 | Pin plan | 185 pins placed, pin check passes and rejects two bad inputs | `doc/pin_plan.rst` |

@@ -66,7 +66,7 @@ Figures name the commit of the RTL they were measured on.
 Each item gives its reason. The checks that fail in `make test` are also listed in `tests/known_misses.tsv`.
 
 1. **The whole design does not fit the device.** 89,453 TRELLIS_COMB cells of 83,640 (106%), 41,440 flip-flops and 138 EBRs (the pack check of `make test`, commit f2aafa3), down from 98,820 (118%). The two engine groups hold 47,262 of it (23,631 each), the buffer manager 17,887 and the eight framers 14,120. Local cuts in every unit gave about 10% this round; `runs/area/README.md` (third round) shows why the engine group needs its sequencer copy rebuilt to a LUT budget (step E3) and gives the next steps for the buffer and the framers. The designs of the two largest steps are written and reviewed but not built: Engine group sequencer datapath (12,486 LUTs a group estimated, above its 12,000 limit, and its worst-case cycle budget misses the link and framer bounds) and Shared framer control (about 8,830 LUTs for the eight framers). With both the design would pack to about 62,000 LUTs (74%).
-2. **No whole-design place and route has run**, because the design does not fit. There is therefore no whole-design placement picture, Fmax or hold figure per clock, routed clock-crossing delay, whole-design copy check of the placement, or bitstream.
+2. **No whole-design place and route has run**, because the design does not fit. There is therefore no whole-design placement picture, Fmax or hold figure per clock, routed clock-crossing delay, whole-design copy check of the placement, or bitstream. The floorplan's zones are not yet drawn for the present unit sizes: on the netlist of f2aafa3 its pre-place step reports that the buffer's copies need 105 columns of the buffer zone's 98, so the zones must be redrawn once the engine groups shrink.
 3. **The engine group and the buffer manager miss their clocks out of context.** The engine group never routed (heap placement estimate 44 to 47 MHz against 120 MHz, router2 left about 3,800 overused wires after 25 minutes), because each copy computes every field of its working records in one next-state function. The buffer core reaches 84.6 and 86.4 MHz against 120 MHz and sram_clk 171.0 and 173.2 MHz against 177 MHz without copy regions; its worst paths are valid and ready chains between its copy groups, 80 to 90% routing. With its copies in regions the static placer failed to legalise three times in four and the core clock fell by about 17 MHz.
 4. **The ingress receiver meets rx_clk with little margin on seed 1** (167.87 MHz against 167 MHz; 171.6 to 188.6 MHz on the other three seeds, commit 7ba831f), and its training now needs 295.7 us of idle words after a restart, 4 us inside the 300 us the router must send.
 5. **CI time depends on the buffer bench.** A dry run of `.ci/run` in a fresh clone of commit 6a1a750 with an empty HOME exited 0 after 651 s, with pack as the only known miss. The buffer unit testbench (646 s there, most of it in Icarus) is the longest check.

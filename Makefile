@@ -8,11 +8,12 @@ UNITS   := engine buffer ingress framer host
 
 .PHONY: test lint lint-verilator lint-slang model-test docs-check pin-check constraint-check \
         units $(addprefix unit-,$(UNITS)) top-sim synth pack planted-bugs \
-        tmr-selftest pnr netlist release model clean
+        tmr-selftest timing-selftest known-miss-selftest pnr netlist release model clean
 
 # checks run on every landing
 CHECKS := lint-verilator lint-slang model-test docs-check pin-check constraint-check \
-          $(addprefix unit-,$(UNITS)) top-sim pack planted-bugs tmr-selftest
+          $(addprefix unit-,$(UNITS)) top-sim pack planted-bugs tmr-selftest \
+          timing-selftest known-miss-selftest
 
 test:
 	python3 scripts/check_runner.py --known tests/known_misses.tsv $(CHECKS)
@@ -76,6 +77,15 @@ pack: $(BUILD)/synth/gigue_hqos.json
 
 planted-bugs:
 	python3 scripts/plant_bugs.py run --jobs 3
+
+# timing summary on committed logs: every clock met, clocks missing, a line it cannot parse
+timing-selftest:
+	python3 scripts/timing_summary.py tests/cases/timing_summary/met/seed1 tests/cases/timing_summary/met/seed2
+	! python3 scripts/timing_summary.py tests/cases/timing_summary/missing/seed1 tests/cases/timing_summary/missing/seed2 > /dev/null
+	! python3 scripts/timing_summary.py tests/cases/timing_summary/unparsed/seed1 tests/cases/timing_summary/unparsed/seed2 > /dev/null
+
+known-miss-selftest:
+	python3 scripts/known_miss_selftest.py
 
 # copy check on a small test design, passing once and failing on each bad input
 tmr-selftest:

@@ -3,6 +3,7 @@
 
 import argparse
 import os
+import re
 import subprocess
 import sys
 import time
@@ -11,6 +12,9 @@ from concurrent.futures import ThreadPoolExecutor
 ROOT = os.path.dirname(os.path.dirname(os.path.abspath(__file__)))
 
 
+# A known miss names the one outcome it excuses: a line that its log must
+# hold, and a bound on the number the line reports. Any other failure of the
+# check, or a number above the bound, is a failure.
 def read_known(path):
     known = {}
     with open(path) as handle:
@@ -19,10 +23,31 @@ def read_known(path):
             if not text.strip() or text.startswith("#"):
                 continue
             fields = text.split("\t")
-            if len(fields) != 2 or not fields[1].strip():
-                sys.exit(f"checks: {path}:{number}: want 'check<TAB>reason'")
-            known[fields[0]] = fields[1]
+            if len(fields) != 4 or not fields[3].strip() or not fields[2].isdigit():
+                sys.exit(f"checks: {path}:{number}: want 'check<TAB>outcome<TAB>bound<TAB>reason'")
+            try:
+                outcome = re.compile(fields[1])
+            except re.error as problem:
+                sys.exit(f"checks: {path}:{number}: bad outcome pattern: {problem}")
+            if "value" not in outcome.groupindex:
+                sys.exit(f"checks: {path}:{number}: the outcome pattern has no 'value' group")
+            known[fields[0]] = {"outcome": outcome, "bound": int(fields[2]), "reason": fields[3]}
     return known
+
+
+def excused(miss, status, log_text):
+    if status != "failed":
+        return False, f"it {status}, and the known miss excuses only a failure"
+    values = []
+    for line in log_text.splitlines():
+        match = miss["outcome"].fullmatch(line.strip())
+        if match:
+            values.append(int(match.group("value")))
+    if len(values) != 1:
+        return False, f"its log holds {len(values)} lines of the excused outcome, not one"
+    if values[0] > miss["bound"]:
+        return False, f"it reports {values[0]}, above the bound of {miss['bound']}"
+    return True, f"reports {values[0]}, within the bound of {miss['bound']}"
 
 
 def run_check(target, build, timeout):
@@ -70,12 +95,17 @@ def main():
                 unexpected.append(f"{target} passes but is listed as a known miss")
         else:
             failed += 1
+            with open(log_path, errors="replace") as handle:
+                log_text = handle.read()
             if target in known:
-                print(f"checks: {target} is a known miss: {known[target]}")
+                accepted, detail = excused(known[target], status, log_text)
             else:
-                unexpected.append(f"{target} {status}")
-                with open(log_path, errors="replace") as handle:
-                    tail = handle.read().splitlines()[-25:]
+                accepted, detail = False, status
+            if accepted:
+                print(f"checks: {target} is a known miss ({detail}): {known[target]['reason']}")
+            else:
+                unexpected.append(f"{target}: {detail}")
+                tail = log_text.splitlines()[-25:]
                 print(f"checks: last lines of {target}:")
                 for line in tail:
                     print(f"  {line}")

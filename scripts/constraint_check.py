@@ -17,6 +17,10 @@ CLOCKS = {
     "tx_clk": 75.0,
 }
 
+# Clocks that reach only I/O-cell registers and gearboxes, which nextpnr does
+# not time, so their margins come from the interface budgets alone.
+IO_CELL_CLOCKS = {"rx_clock", "sram_fwd_clk", "tx_eclk"}
+
 FREQUENCY = re.compile(r'^FREQUENCY\s+(PORT|NET)\s+"([^"]+)"\s+([\d.]+)\s*MHZ\s*;$', re.I)
 
 

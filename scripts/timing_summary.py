@@ -6,7 +6,7 @@ import re
 import sys
 
 # the clock list of the constraint check is the list of targets
-from constraint_check import CLOCKS as TARGETS
+from constraint_check import CLOCKS as TARGETS, IO_CELL_CLOCKS
 
 FMAX = re.compile(r"Max frequency for clock\s+'([^']+)':\s+([\d.]+) MHz \((PASS|FAIL) at ([\d.]+) MHz\)")
 HOLD = re.compile(r"Hold/min time violation|hold time violation", re.I)
@@ -26,7 +26,12 @@ def read_seed(folder):
     with open(log_path) as handle:
         text = handle.read()
     results = {}
-    for match in FMAX.finditer(text):
+    for line in text.splitlines():
+        if "Max frequency for clock" not in line:
+            continue
+        match = FMAX.search(line)
+        if not match:
+            return None, f"cannot parse '{line.strip()}' in {log_path}"
         results[match.group(1)] = (float(match.group(2)), match.group(3), float(match.group(4)))
     if not results:
         return None, f"no clock report in {log_path}"
@@ -50,6 +55,15 @@ def main():
             passing.append(False)
             continue
         seed_ok = summary["routed"] and summary["holds"] == 0
+
+        # every clock with fabric registers must have a figure
+        reported = {target_for(clock)[0] for clock in summary["clocks"]}
+        for name in TARGETS:
+            if name in IO_CELL_CLOCKS:
+                print(f"timing: {seed}: {name:40s} I/O-cell registers only, timed by its interface budget")
+            elif name not in reported:
+                print(f"timing: {seed}: {name:40s} no figure in the log (MISSED)")
+                seed_ok = False
         for clock, (fmax, verdict, constraint) in sorted(summary["clocks"].items()):
             name, target = target_for(clock)
             if name is None:

@@ -30,6 +30,11 @@ def main():
             print(f"utilisation: {name:14s} {used:>6s} of {total:>6s} ({percent}%)")
     for name, used, total in over:
         print(f"utilisation: {name} needs {used} of {total}, the design does not fit")
+
+    # one outcome line that a known miss can match exactly
+    if over:
+        listed = ", ".join(f"{name} {used} of {total}" for name, used, total in sorted(over))
+        print(f"utilisation: does not fit: {listed}")
     return 1 if over else 0
 
 

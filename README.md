@@ -23,8 +23,10 @@ This is what CI runs (`.ci/run` installs the packages it needs first). It runs, 
 | pack | whole-design synthesis and `nextpnr-ecp5 --pack-only`, failing when the design does not fit |
 | planted-bugs | plants each fault of `tests/cases/planted_bugs.tsv` in a copy of the tree and checks that its check fails |
 | tmr-selftest | places a small triplicated test design and checks that the copy check passes on it and fails on each of eight bad inputs in `tests/cases/tmr_check/` |
+| timing-selftest | runs the release timing summary on committed nextpnr logs in `tests/cases/timing_summary/`: it must pass with every clock met and fail when a clock with fabric registers has no figure or a frequency line cannot be parsed |
+| known-miss-selftest | checks the known-miss matching on committed logs in `tests/cases/known_misses/`: only a failure with the one listed outcome line, its count within the bound, is excused |
 
-A failing check that is listed in `tests/known_misses.tsv` with its reason is reported but does not fail the run. Any other failure, a check that cannot run, or a listed check that starts to pass fails it.
+A check listed in `tests/known_misses.tsv` is excused only for the outcome the list names: its log must hold exactly one line that matches the listed pattern, and the number on that line must not exceed the listed bound. The pack check is excused only for a design that does not fit by its LUT cells alone, at 89,453 cells or fewer. Any other failure, a time-out, a check that cannot run, or a listed check that starts to pass fails the run.
 
 Other targets, outside CI:
 
@@ -76,17 +78,20 @@ Each item gives its reason. The checks that fail in `make test` are also listed 
 9. **Units not built:** the remap engine (no terminal or group can move yet), the RAM scrubber (every scrub request is tied low, so no scrub pass and no cell audit runs), the per-terminal statistics, the DTR temperature monitor, and the golden and flight flash images. The single-upset campaign is not built.
 10. **The copy check needs a repair step that nextpnr should not need.** nextpnr's refinement placer pushes copy cells out of their rectangles (up to 148 on one engine seed), so `flow/copy_repair.py` moves them back before routing, which cost up to 5 MHz in one dispatcher run. Carry and LUT RAM cells cannot be moved by it, and the carry cells that the packer adds are not constrained. The check matches voter inputs by function, not by name, so a vote over mismatched bits of the three copies would pass. It has not run on a whole-design placement.
 11. **Exposures beyond the specification's list:** between the ingress CRC check and the SRAM check bits (the ingress datapath registers, the 16-entry ingress FIFO, the output-stage beats and the buffer staging RAM) and in the framer data FIFO and its nibble shifter, an upset corrupts one packet that still leaves with a good CRC and is not counted. Carrying the received CRC to a second check before SECDED encoding, and parity on the framer FIFO words, would close them; both change interfaces and need review. The framer's frame-error flag, its core-side host job registers and the buffer's counters are single.
-12. **Terminal DRR falls back to per-packet round robin** while link returns are slower than the group's decisions and another terminal is active, because a terminal whose queues only wait for their next head loses its turn at the next decision. This was found in the first-round engine and not re-checked in the group.
-13. **Cells leak until a core reset** behind a failed link return (the queue is flushed but its cells stay charged) and when a dispatcher FIFO word fails its check. The audit would show them once the scrubber exists.
-14. **Ingress limits:** a retrain or a realignment after a reset needs idle word pairs between frames, so near 1.6 Gb/s of payload it can take longer than the 6 us measured at 1.4 Gb/s; lane skew within about 0.2 ns of 8 ns may keep retraining; a clock loss that starts and ends inside a core, PLL, board or rx reset is not seen.
+12. **Terminal DRR falls back to per-packet round robin** while link returns are slower than the group's decisions and another terminal is active, because a terminal whose queues only wait for their next head loses its turn at the next decision (Terminal choice, step 2, in the specification, followed by the engine group and the reference model). With quanta of 2,048 and 8,192 bytes, one queue each and decisions paced by the beam link at 1,000 Mb/s, the terminals shared bytes 1 to 2.71 instead of 1 to 4. No testbench case checks a byte ratio between terminals.
+13. **Cells leak until a core reset** behind a failed link return (the queue is flushed but its cells stay charged) and when a dispatcher FIFO word fails its check. The audit would show them once the scrubber exists. A link that fails inside a packet also leaves the rest of that packet's framer FIFO reservation unreturned until a core reset: the read side ends the packet with one marker word and the framer returns only the words written (for a 171-byte packet 9 of 22 words). After about 256 such words a 2,047-byte packet can no longer be decided and the beam stops. No case checks FIFO_WORDS at idle after a link failure.
+14. **Ingress limits:** a retrain or a realignment after a reset needs idle word pairs between frames, so near 1.6 Gb/s of payload it can take longer than the 6 us measured at 1.4 Gb/s; lane skew from about 7.4 ns up to one word (8 ns) never trains, because the receiver takes the lane with the larger DELAYF tap as the later one and equal taps, the normal case on a clean link, as a whole-word skew (no case has a skew above 7.1 ns); a clock loss that starts and ends inside a core, PLL, board or rx reset is not seen.
 15. **Buffer limits:** a frame whose start beat arrives while the previous admission is still open (up to 17 cycles) is refused, which leaves about 11 cycles of margin at 64 bytes; a core reset re-initializes the per-beam reserve and maximum, where the specification keeps configuration; the event counters can undercount a burst of more than 3 events of one kind within about 12 cycles; a double error in a read-context row is counted but the step goes ahead with the row as read.
 16. **Scrub exceptions:** the dispatcher's engine FIFO RAM has no scrub slot, and the host error log scrubs itself at a fixed pace with a push cancelling the write-back.
-17. **The framer's refund thresholds** (header nibble 15 for a tx reset, payload nibble 4 for a flush) follow the gearing latency and the modulator decode as modelled, and must be confirmed against the real ODDRX2F and modulator. The framer's tx_clk margin out of context is now 4 to 14%, from about 30%.
+17. **A frame cut inside its length field is charged differently from what a modulator that decodes the pins takes.** The framer charges a frame cut by a tx reset in full once 7 of its 8 header nibbles were sent, and a frame cut by a flush once its header and 4 payload nibbles were sent, and otherwise refunds it, while a modulator reads every nibble after the cut as zero and takes any decoded length of 64 to 2,047. The balance then exceeds the modulator's free room (128 bytes over a 4,096-byte buffer in one run), and the interface's rule that the modulator frees nothing for a frame whose length field it has not received whole cannot be met by a modulator. No case sweeps the cut over the header nibbles. The framer's tx_clk margin out of context is now 4 to 14%, from about 30%.
 18. **Not checked:** hold timing (nextpnr reports none out of context), the routed bounds of the clock crossings, SPI clocks between 25 and 42 MHz, the ECP5 I/O figures at the fast corner (taken as 70% of the slow figures), and every SRAM datasheet figure, all of which are assumed.
 19. **The remap cases of the review (DR-01 to DR-04, DR-19, DR-20, DR-22, DR-24) are checked only in the Murphi models** until the remap engine exists.
 20. **The rate check is biased by long packets at the window ends.** With a 1,000 us window and 2 KB packets a beam measured +1.12% while every decision matched the model, so the max_lengths case uses a 2,200 us window.
 21. **`flow/ooc/copy_regions.py` matches only copies at the top of a unit**, so the host interface, whose copies are nested, ran out of context without copy regions, and the static placer does not legalise the buffer with its copies in regions.
 22. **The netlist smoke test checks function only, on one case.** Its cell models have no delays and no GSR, the netlist is not placed, and the case has no resets, errors or rate check. It uses its own block RAM model (the installed yosys declares DP16KD as an empty box), which follows the same mapping assumptions as synthesis, and its own TRELLIS_IO model, because Verilator rejects the yosys one on the SRAM data pins. It does not compile in Icarus within 15 minutes, and its pins-only mode sees an FPGA drive of DQ that starts inside an SRAM read only when the read ends.
+23. **Beams fall below their rate with two-cell packets at 1.6 Gb/s and 200 Mb/s a beam.** With every beam at 200 Mb/s and backlogged, 65-byte packets ran at 174 to 179 Mb/s a beam, 66 bytes at about 182 and 68 bytes at 193 to 197; 64 bytes and 70 bytes and up stayed within 0.3%. The read side keeps one context per beam and reads a packet's next cell only after the previous cell's link returns, so a two-cell packet costs two round trips through the command stream before the beam's next dequeue, and all contexts share one request register towards the arbiter. No case runs every beam at 200 Mb/s with packets of 64 or 65 bytes: the line-rate cases program 100 to 150 Mb/s, so the status line above (every beam within 0.55%) does not cover the budgets' worst case.
+24. **Alarm and status defects:** alarm_n stays high during the power-on and board resets; STATUS bit 2 carries the PLL alarm instead of the ingress clock, and bit 4 the inverted clock-present flag; every power-up and receiver restart sets the ingress clock-lost alarm bit without a loss; the PLL lock-loss alarm events never end once a loss was counted; the ingress STATUS reads locked while the clock monitor holds the receiver.
+25. **Counter and configuration defects:** ERROR_LAST does not give the address of a corrected SRAM word; a link read whose copy 1 or 2 failed on the first read and that the read of all three copies then resolves is not counted as a correction; INITIAL_CREDITS of 32,768 or more overflows the 22-bit balance and stops the beam.
 
 ## Layout
 

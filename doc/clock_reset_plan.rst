@@ -38,8 +38,8 @@ nextpnr honours. PLL_SYS must be the lower right PLL, because the beam edge
 clocks in banks 2 and 3 can only be fed from a right-side PLL and its dedicated
 input is U16. The phase of sram_fwd_clk is set by ``SRAM_CLOCK_STEPS`` in
 ``gigue_hqos_top`` in steps of one eighth of a VCO cycle (234.4 ps, 11.25
-degrees). The default of 16 steps puts the forwarded rising edge in the middle
-of the sram_clk cycle. The SRAM interface budget must confirm this value.
+degrees). It is set to 20 steps (225 degrees), the value that the SRAM
+interface timing derives.
 
 Clocks
 ------
@@ -66,6 +66,10 @@ beam's ODDRX2F takes tx_clk from the bank 2 divider as its word clock. The LPF
 carries a ``FREQUENCY`` line for each clock port and for core_clk, tx_eclk,
 tx_clk, rx_clk, sram_clk and sram_fwd_clk. nextpnr derives the bank edge clocks
 from tx_eclk and the rx edge clock from the rx_clock port.
+
+ref_clk must run whenever the device runs. While it is stopped, the reset
+sequencer, the credit counts and the lock-loss alarm stop with it, so alarm_n
+is not driven low until it returns.
 
 Clock crossings
 ---------------
@@ -136,9 +140,14 @@ core                  9 cycles                                    ingress reset
 run                   --                                          --
 ====================  ==========================================  =========================================
 
-A lock loss of either PLL, the reset_n pin or the host core reset sends the
-sequencer back to the lock step, so every reset but the credit counters and
-the tx configuration is asserted again and released in the same order. The
+A lock loss of either PLL or the reset_n pin sends the sequencer back to the
+lock step, so every reset but the credit counters and the tx configuration is
+asserted again and released in the same order. The host core reset sends it
+back to the edge step instead, because the clocks are locked. The ODDRX2F, tx
+flush, sram, core and ingress resets are then asserted again and released in
+order, while the lock wait, the tx CLKDIVF reset and the ECLKSYNCB STOP are not
+repeated. The sequencer stays at the start of the edge step while the host bit
+is set. The
 sram and tx sides are always released before the core, and the ingress after
 it, so no port takes a transfer while the logic behind it is in reset. The
 soft resets come from the host CONTROL register bits. They are levels, so a

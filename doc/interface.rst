@@ -133,7 +133,9 @@ Every output has a known level while the logic behind it is in reset.
    * - beam_data[b]
      - idle (zero bits) during any reset of its framer
    * - beam_clock[b]
-     - toggling whenever PLL_SYS is locked
+     - toggling whenever PLL_SYS is locked, except while the ODDRX2F are
+       reset (por, board and pll resets, and a core reset until the edge
+       step after it ends)
    * - sram0_ce_n, sram1_ce_n, sram0_we_n, sram1_we_n, sram0_oe_n,
        sram1_oe_n
      - high (in an sram reset, from the edge that the clock and reset plan
@@ -156,8 +158,11 @@ gives under Formats, Ingress link, with these properties at the pins.
   fixed phase to rx_clock.
 * Lane skew may be at most one word of a lane (4 bits, 8 ns), which the A/B
   training alternation resolves.
-* The payload rate must not exceed 1.6 Gb/s. The SRAM and buffer budgets
-  assume it.
+* The payload rate must not exceed 1.6 Gb/s. In any interval t the payload
+  may exceed 1.6 Gb/s × t by at most 2,100 bytes. The SRAM and buffer
+  budgets assume it.
+* Each lane's data eye must be open for at least 8 DELAYF taps (200 ps
+  nominal) around the sampling point, or training fails.
 * Training words must be sent whenever no frame is sent, and for the whole
   relock after the clock returns.
 
@@ -206,7 +211,8 @@ The two SRAMs form one 72-bit word per address, with SRAM 0 holding bits
 35:0 and SRAM 1 bits 71:36. Both receive the same address and the same
 commands in the same sram_clk cycle. The parts are pipelined no-turnaround
 512K × 36 synchronous SRAMs. On the board their byte write enables must be
-held active and their sleep pins inactive.
+held active and their sleep pins inactive. ADV/LD# is low on every access, so
+every word is loaded with its own address.
 
 Every address, control and data pin is registered in its I/O cell on
 sram_clk. sram0_clock and sram1_clock carry sram_fwd_clk, whose phase puts

@@ -313,8 +313,9 @@ No port takes a transfer while the logic behind it is in reset.
        counted.
    * - SPI
      - Every transfer that starts with spi_cs_n falling. An access to a
-       unit that is in reset is not taken (a write is discarded and a read
-       is flagged), as the SPI framing in the interface document states.
+       unit that is in reset is not taken. A write is discarded, and a read
+       ends as a read time-out, as the SPI framing in the interface document
+       states.
    * - Beam link
      - Once a tx reset ends and the muted frame and its gap are over, the
        framer starts the next whole packet of its FIFO as soon as the byte
@@ -577,7 +578,9 @@ can then hold at most 2,048 + 31,278 = 33,326 cells, and every other beam
 keeps its own 2,048.
 
 The charge rises by n at admission and falls by n when the packet's cells are
-freed, after they have been read or when the packet is dropped. The
+freed, after they have been read or when the packet is dropped. The charge
+falls when the cells have been freed by a walk through the packet's links, and
+this has no fixed bound. The
 descriptor carries the beam charged. If the dispatcher finds the terminal on
 another beam (because it moved after admission), it moves the charge to
 that beam. A terminal move moves the terminal's cell count, which the engine
@@ -614,8 +617,9 @@ bytes per cycle × 2\ :sup:`24`, and the burst is 16 bits in bytes (default
 `Engine groups`_), once every 4 cycles, and becomes
 min(tokens + 4 × increment, burst << 24), minus (length << 24) if a decision
 commits in that cycle. The increment is added and the sum capped before the
-length is subtracted. A dequeue can be decided only when tokens ≥ 0, and a
-decision commits only in its beam's service cycle. The average rate is that
+length is subtracted. A dequeue can be decided only when tokens ≥ 0. The test
+uses the tokens as the beam's previous service left them, and a decision
+commits only in its beam's service cycle. The average rate is that
 of one increment per cycle. A write to BEAM_INCREMENT or BEAM_BURST takes
 effect, cap included, after the beam's next service cycle, at most 4 cycles
 after the write is captured. After a reset the bucket is 0 at the beam's
@@ -623,6 +627,9 @@ first service, up to 3 cycles later than the first cycle after the reset.
 For 200 Mb/s the increment is
 round(2\ :sup:`24` × 25 × 10\ :sup:`6` / (90 × 10\ :sup:`6`)) = 4,660,338,
 which gives 200.00001 Mb/s. The largest increment gives 2.88 Gb/s.
+
+The tokens are capped at the burst while a decision runs, so a BEAM_BURST
+below 64 bytes can leave the beam below its rate.
 
 FIFO room
 ---------
@@ -707,7 +714,8 @@ class deficit is held in the queue record. The effective quantum is
 max(quantum, 2,048), and adding it saturates at 131,071 as for terminals. A
 class turn ends, with the class deficit set to 0, when its queue empties or
 when the current class still waits for its link return at the terminal's
-next choice among classes 1 to 3. Class state changes only when the packet
+next choice among classes 1 to 3. After class 3 the pointer becomes 1, and a
+pointer of 0 counts as 1. Class state changes only when the packet
 is actually sent from that terminal. A tentative choice for a terminal that
 then fails its deficit test changes nothing.
 
@@ -1559,15 +1567,16 @@ Errors
        freed.
      - logged with address, alarm
    * - Double error, SRAM link inside a packet
-     - The packet is marked drop. Cells beyond the failed link cannot be
-       found and stay allocated. If the queue holds more packets, the link
-       return is marked failed as in the next row.
+     - The packet is marked drop and its whole charge is released. Cells
+       beyond the failed link cannot be found and are lost, so the cell
+       audit shows them as a shortfall. If the queue holds more packets, the
+       link return is marked failed as in the next row.
      - logged with address, alarm
    * - Double error, SRAM link to the next packet
      - The link return is marked failed and the engine flushes the queue.
-       Its packets are counted as dropped. Their cells cannot be reached,
-       so they stay allocated and charged, and show as an audit shortfall
-       until a core reset.
+       Its packets are counted as dropped. Their cells cannot be reached
+       and stay charged until a core reset. The cell audit counts charged
+       cells, so it does not see them.
      - logged with address, alarm
    * - Cell audit mismatch
      - Nothing changes. A core reset recovers lost cells.

@@ -5,7 +5,6 @@ rtl/common/secded_encode.sv
 rtl/common/secded_decode.sv
 rtl/common/tmr_vote.sv
 rtl/common/sync_bits.sv
-rtl/common/async_fifo.sv
 rtl/top/ecp5_cells.sv
 rtl/buffer/ecp5_bb_stub.sv
 rtl/host/host_pkg.sv

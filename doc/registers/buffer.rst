@@ -58,7 +58,9 @@ Cell store
 
 The store holds 47,662 cells. A cell is free, held by a packet (charged to a
 beam), or in transit inside the buffer. These registers show where the free
-cells are.
+cells are. At idle one cell is in transit, the spare held ready for the next
+admission, so the cache level, the list lengths and never used add up to
+47,661.
 
 .. list-table::
    :header-rows: 1
@@ -188,7 +190,9 @@ in the 11 cycles that follow it, the buffer adds the free cells it holds (cache,
 and the few in transit) to the cells charged to packets and subtracts 47,662.
 A healthy store gives zero. A negative value is the number of cells lost, for
 example to a broken chain or a lost cache word. The difference stays until the
-next core reset because lost cells are not recovered.
+next core reset because lost cells are not recovered. Note that the cells of
+packets flushed after a failed link to the next packet stay charged, so the
+audit counts them as accounted for and does not see them.
 
 .. list-table::
    :header-rows: 1

@@ -165,7 +165,8 @@ of that length.
 
 A retrain keeps the taps, because it must work while frames flow. A failure is
 a frame with a bad CRC, a gap between frames that holds a word other than a
-training word or the start of frame, or each further 33 such words in one gap.
+training word or the start of frame, and each 34th such word of one gap (the
+34th, the 68th and so on, so the eighth failure falls on the 238th).
 A good frame clears the count, and the eighth failure starts the retrain in
 the next cycle. The receiver then takes the deskew once every lane shows its A
 nibble in a consistent position in two cycles running, and locks as soon as it

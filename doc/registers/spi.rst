@@ -102,8 +102,9 @@ SCK runs faster than the limit above, that word is shifted out as 0xDEADBEEF
 and no alarm bit is set. An access issued while the previous one is still
 crossing is dropped in the same case.
 
-While the core is held by the host reset, an access completes at once without
-reaching any unit, and a read returns 0xDEADBEEF. An access whose request
+While the core is held by the host reset, an access completes without
+reaching any unit. A read returns 0xDEADBEEF, sets the read time-out alarm bit
+and records its address in TIMEOUT_ADDRESS. An access whose request
 reaches the core in the first cycle after the host reset ends is carried out
 normally.
 

@@ -111,7 +111,7 @@ module reset_control_copy
       next.count = '0;
     end
 
-    // restart a host core reset at the tx step
+    // restart a host core reset at the edge step
     // The clocks are locked, so waiting 41 us for stable lock would only keep the ingress away.
     else if (voted.phase >= PHASE_EDGE && host_core_request) begin
       next.phase = PHASE_EDGE;

@@ -4,7 +4,6 @@ rtl/common/secded_encode.sv
 rtl/common/secded_decode.sv
 rtl/common/tmr_vote.sv
 rtl/common/sync_bits.sv
-rtl/common/async_fifo.sv
 rtl/buffer/buffer_async_fifo.sv
 rtl/buffer/buffer_pkg.sv
 rtl/buffer/buffer_fifo_control_copy.sv

@@ -9,7 +9,8 @@ from check_runner import excused, read_known
 ROOT = os.path.dirname(os.path.dirname(os.path.abspath(__file__)))
 CASES = os.path.join(ROOT, "tests", "cases", "known_misses")
 
-# log, status of the check, whether the known miss of pack must excuse it
+# log, status of the check, whether the known miss of pack must excuse it;
+# the logs name the LUT count as the listed bound or one above it
 EXPECTED = [
     ("does_not_fit.log", "failed", True),
     ("does_not_fit.log", "timed out", False),
@@ -21,11 +22,16 @@ EXPECTED = [
 
 
 def main():
-    known = read_known(os.path.join(CASES, "known_misses.tsv"))
+    known = read_known(os.path.join(ROOT, "tests", "known_misses.tsv"))
+    if "pack" not in known:
+        print("known misses: the list has no entry for pack, so there is nothing to test")
+        return 1
+    bound = known["pack"]["bound"]
     failures = 0
     for name, status, wanted in EXPECTED:
         with open(os.path.join(CASES, name)) as handle:
-            accepted, detail = excused(known["pack"], status, handle.read())
+            text = handle.read().replace("@BOUND@", str(bound)).replace("@ABOVE@", str(bound + 1))
+            accepted, detail = excused(known["pack"], status, text)
         good = accepted == wanted
         failures += not good
         print(f"known misses: {name} ({status}): {'excused' if accepted else 'not excused'}, "

@@ -24,7 +24,7 @@ This is what CI runs (`.ci/run` installs the packages it needs first). It runs, 
 | planted-bugs | plants each fault of `tests/cases/planted_bugs.tsv` in a copy of the tree and checks that its check fails |
 | tmr-selftest | places a small triplicated test design and checks that the copy check passes on it and fails on each of eight bad inputs in `tests/cases/tmr_check/` |
 | timing-selftest | runs the release timing summary on committed nextpnr logs in `tests/cases/timing_summary/`: it must pass with every clock met and fail when a clock with fabric registers has no figure or a frequency line cannot be parsed |
-| known-miss-selftest | checks the known-miss matching on committed logs in `tests/cases/known_misses/`: only a failure with the one listed outcome line, its count within the bound, is excused |
+| known-miss-selftest | checks the known-miss matching of the pack entry in `tests/known_misses.tsv` on committed logs in `tests/cases/known_misses/`, which name the listed bound or one above it: only a failure with the one listed outcome line, its count within the bound, is excused |
 
 A check listed in `tests/known_misses.tsv` is excused only for the outcome the list names: its log must hold exactly one line that matches the listed pattern, and the number on that line must not exceed the listed bound. The pack check is excused only for a design that does not fit by its LUT cells alone, at 89,453 cells or fewer. Any other failure, a time-out, a check that cannot run, or a listed check that starts to pass fails the run.
 

@@ -39,7 +39,7 @@ if [ "$mode" = lint ] || [ "$mode" = all ]; then
   echo "lint: clean outside rtl/common ($(grep -c '^%Warning' $out/lint.log || true) warnings there)"
 fi
 
-if [ "$mode" = verilator ] || [ "$mode" = all ]; then
+run_verilator() {
   echo "verilator: building"
   verilator --binary -j 4 --timing -Wno-fatal -Wno-lint -Wno-style --Mdir $out/verilator \
     --top-module buffer_manager_tb $rtl $tb > $out/verilator_build.log 2>&1 \
@@ -48,7 +48,7 @@ if [ "$mode" = verilator ] || [ "$mode" = all ]; then
   timeout 1200 $out/verilator/Vbuffer_manager_tb > $out/verilator.log 2>&1 || true
   grep -v " of packet " $out/verilator.log | grep -E "^phase|bytes:|^FAIL" || true
   verdict $out/verilator.log verilator
-fi
+}
 
 # the clean-phase checks must fail when they expect an uncorrectable error
 if [ "$mode" = selftest ]; then
@@ -61,7 +61,7 @@ if [ "$mode" = selftest ]; then
   case "$summary" in *" 0 failed"|"") exit 1 ;; esac
 fi
 
-if [ "$mode" = icarus ] || [ "$mode" = all ]; then
+run_icarus() {
   echo "icarus: compiling"
   iverilog -g2012 -o $out/icarus.vvp -s buffer_manager_tb $rtl $tb > $out/icarus_build.log 2>&1 \
     || { grep -v "sorry: constant selects" $out/icarus_build.log | tail -20; echo "icarus: compile failed"; exit 1; }
@@ -69,4 +69,21 @@ if [ "$mode" = icarus ] || [ "$mode" = all ]; then
   timeout 3000 vvp -n $out/icarus.vvp > $out/icarus.log 2>&1 || true
   grep -v " of packet " $out/icarus.log | grep -E "^phase|bytes:|^FAIL" || true
   verdict $out/icarus.log icarus
-fi
+}
+
+# run both simulators side by side, each into its own log, then show them in turn
+case "$mode" in
+  verilator) run_verilator ;;
+  icarus) run_icarus ;;
+  all)
+    echo "verilator and icarus: running side by side"
+    run_verilator > $out/verilator_mode.out 2>&1 & verilator_job=$!
+    run_icarus > $out/icarus_mode.out 2>&1 & icarus_job=$!
+    verilator_status=0
+    icarus_status=0
+    wait $verilator_job || verilator_status=$?
+    cat $out/verilator_mode.out
+    wait $icarus_job || icarus_status=$?
+    cat $out/icarus_mode.out
+    [ "$verilator_status" -eq 0 ] && [ "$icarus_status" -eq 0 ] ;;
+esac

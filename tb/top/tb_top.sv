@@ -137,6 +137,44 @@ module tb_top (
     if (contention > 0 && contention <= 3)
       harness_failure($sformatf("an SRAM and the FPGA both drive DQ at %0t ps", $realtime));
 
+  // Upset one read of an SRAM 0 word. The stored word is flipped between the
+  // edge that loads the read address and the edge that reads it, and put
+  // back half a cycle after the read, so only that read sees the bits.
+  export "DPI-C" function tb_read_upset;
+
+  logic        upset_armed = 1'b0, upset_restore = 1'b0;
+  logic [18:0] upset_address = '0;
+  logic [35:0] upset_mask = '0;
+
+  function void tb_read_upset(input int chip, input int word_address, input longint mask);
+    if (chip != 0 || sram_0.read_stage != 1) begin
+      harness_failure("a read upset needs SRAM 0 and read stage 1");
+      return;
+    end
+    upset_address = word_address[18:0];
+    upset_mask    = mask[35:0];
+    upset_armed   = 1'b1;
+  endfunction
+
+  always @(negedge sram_0.sram_clock)
+    if (upset_restore) begin
+      sram_0.memory[upset_address] = sram_0.memory[upset_address] ^ upset_mask;
+      upset_restore = 1'b0;
+    end else if (upset_armed && sram_0.stage1_valid && !sram_0.stage1_write
+                 && sram_0.stage1_address == upset_address) begin
+      sram_0.memory[upset_address] = sram_0.memory[upset_address] ^ upset_mask;
+      upset_armed   = 1'b0;
+      upset_restore = 1'b1;
+      $display("[%10.3f us] SRAM 0 word %0d read once with bits %h flipped", $realtime / 1e6,
+               upset_address, upset_mask);
+    end
+
+  export "DPI-C" function tb_read_upset_pending;
+
+  function int tb_read_upset_pending();
+    return int'(upset_armed);
+  endfunction
+
   // Tell the harness which build it runs
   export "DPI-C" function tb_pins_only;
 
@@ -162,6 +200,12 @@ module tb_top (
 
   function void tb_force_unlock(input int pll, input int value);
     tb_engine_problem("a forced PLL unlock needs the RTL build");
+  endfunction
+
+  export "DPI-C" function tb_pll_locked;
+
+  function int tb_pll_locked();
+    return -1;
   endfunction
 
   // Count the clocks that leave on pins, rx_clk as half the ingress clock
@@ -224,6 +268,13 @@ module tb_top (
     tx   = tx_edges;
     sram = sram_edges;
     core = core_edges;
+  endfunction
+
+  // both PLLs locked, for the alarm pin check
+  export "DPI-C" function tb_pll_locked;
+
+  function int tb_pll_locked();
+    return int'(dut.pll_system_lock && dut.pll_sram_lock);
   endfunction
 
   // Take lock away from a PLL while its input runs on

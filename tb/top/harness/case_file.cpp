@@ -2,6 +2,7 @@
 
 #include "case_file.h"
 
+#include <algorithm>
 #include <fstream>
 #include <sstream>
 
@@ -31,6 +32,18 @@ std::vector<int> parse_list(const std::string &text, int low, int high) {
     if (value < low || value > high)
       throw std::runtime_error(format("%d is outside %d to %d", value, low, high));
   return values;
+}
+
+int BeamSetup::quantum_of(int slot) const {
+  if (slot < int(slot_quantum.size()) && slot_quantum[slot] >= 0)
+    return slot_quantum[slot];
+  return quantum;
+}
+
+int BeamSetup::parent_of(int slot) const {
+  if (slot < int(slot_group.size()) && slot_group[slot] >= 0)
+    return slot_group[slot];
+  return slot % groups;
 }
 
 namespace {
@@ -112,13 +125,16 @@ bool read_case(const std::string &path, Case &result, std::string &error) {
           result.expect_retrains = std::stoi(words.at(2));
         else if (words.at(1) == "truncated")
           result.expect_truncated = std::stoi(words.at(2));
+        else if (words.at(1) == "link_failures")
+          result.expect_link_failures = std::stoi(words.at(2));
         else
           throw std::runtime_error("unknown expectation " + words[1]);
       } else if (key == "link") {
-        check_keys(words, 1, {"ppm", "skew", "phase", "transition"});
+        check_keys(words, 1, {"ppm", "skew", "phase", "transition", "start"});
         result.link_ppm = std::stod(value_of(words, 1, "ppm", "0"));
         result.link_phase = std::stod(value_of(words, 1, "phase", "0.25"));
         result.link_transition = Time(std::stod(value_of(words, 1, "transition", "300")));
+        result.link_start = std::max<Time>(microseconds(value_of(words, 1, "start", "0.003")), 1);
         std::string skew = value_of(words, 1, "skew", "");
         if (!skew.empty()) {
           std::stringstream list(skew);
@@ -126,6 +142,48 @@ bool read_case(const std::string &path, Case &result, std::string &error) {
           for (int lane = 0; lane < 4 && std::getline(list, item, ','); lane++)
             result.skew[lane] = Time(std::stod(item));
         }
+      } else if (key == "power_up_reset") {
+        result.power_up_reset = microseconds(words.at(1));
+      } else if (key == "alarm_pin") {
+        result.alarm_pin = words.at(1) == "yes";
+      } else if (key == "terminal") {
+        // terminal <beams> <slot> quantum q group g
+        check_keys(words, 3, {"quantum", "group"});
+        int slot = std::stoi(words.at(2));
+        if (slot < 0 || slot > 255)
+          throw std::runtime_error("slot outside 0 to 255");
+        for (int beam : parse_list(words.at(1), 0, 7)) {
+          BeamSetup &setup = result.beams[beam];
+          setup.slot_quantum.resize(256, -1);
+          setup.slot_group.resize(256, -1);
+          setup.slot_quantum[slot] = std::stoi(value_of(words, 3, "quantum", "-1"));
+          setup.slot_group[slot] = std::stoi(value_of(words, 3, "group", "-1"));
+        }
+      } else if (key == "group") {
+        // group <beams> <group> increment n burst n, the raw register values
+        check_keys(words, 3, {"increment", "burst"});
+        int group = std::stoi(words.at(2));
+        if (group < 0 || group > 15)
+          throw std::runtime_error("group outside 0 to 15");
+        for (int beam : parse_list(words.at(1), 0, 7)) {
+          BeamSetup &setup = result.beams[beam];
+          setup.group_increment.resize(16, -1);
+          setup.group_burst_of.resize(16, -1);
+          setup.group_increment[group] = std::stoll(value_of(words, 3, "increment", "-1"));
+          setup.group_burst_of[group] = std::stoi(value_of(words, 3, "burst", "-1"));
+        }
+      } else if (key == "share") {
+        // share <beam> <slot>,<slot> from <t>
+        ShareCheck share;
+        share.beam = std::stoi(words.at(1));
+        std::vector<int> slots = parse_list(words.at(2), 0, 255);
+        if (slots.size() != 2)
+          throw std::runtime_error("a share names two slots");
+        share.slot_a = slots[0];
+        share.slot_b = slots[1];
+        check_keys(words, 3, {"from"});
+        share.from = microseconds(value_of(words, 3, "from", "0"));
+        result.shares.push_back(share);
       } else if (key == "reference") {
         check_keys(words, 1, {"ppm"});
         result.reference_ppm = std::stod(value_of(words, 1, "ppm", "0"));
@@ -163,8 +221,8 @@ bool read_case(const std::string &path, Case &result, std::string &error) {
               value_of(words, 2, "check_rate", setup.check_rate ? "yes" : "no") == "yes";
         }
       } else if (key == "traffic") {
-        check_keys(words, 1, {"rate", "size", "beams", "classes", "terminals", "from", "until",
-                              "crc_errors", "truncate", "unmapped"});
+        check_keys(words, 1, {"rate", "size", "beams", "classes", "terminals", "slots", "pick",
+                              "count", "from", "until", "crc_errors", "truncate", "unmapped"});
         Stream stream_setup;
         stream_setup.rate_mbps = std::stod(value_of(words, 1, "rate", "0"));
         std::string size = value_of(words, 1, "size", "64");
@@ -177,6 +235,14 @@ bool read_case(const std::string &path, Case &result, std::string &error) {
         stream_setup.beams = parse_list(value_of(words, 1, "beams", "all"), 0, 7);
         stream_setup.classes = parse_list(value_of(words, 1, "classes", "all"), 0, 3);
         stream_setup.terminals = std::stoi(value_of(words, 1, "terminals", "0"));
+        std::string slots = value_of(words, 1, "slots", "");
+        if (!slots.empty())
+          stream_setup.slots = parse_list(slots, 0, 254);
+        std::string pick = value_of(words, 1, "pick", "random");
+        if (pick != "random" && pick != "turn")
+          throw std::runtime_error("pick is random or turn");
+        stream_setup.in_turn = pick == "turn";
+        stream_setup.count = std::stoll(value_of(words, 1, "count", "0"));
         stream_setup.from = microseconds(value_of(words, 1, "from", "0"));
         std::string until = value_of(words, 1, "until", "");
         stream_setup.until = until.empty() ? NEVER : microseconds(until);
@@ -184,13 +250,13 @@ bool read_case(const std::string &path, Case &result, std::string &error) {
         stream_setup.truncate_every = std::stoi(value_of(words, 1, "truncate", "0"));
         stream_setup.unmapped_every = std::stoi(value_of(words, 1, "unmapped", "0"));
         result.streams.push_back(stream_setup);
-      } else if (key == "at") {
+      } else if (key == "at" || key == "boot") {
         Action action;
         action.time = microseconds(words.at(1));
         action.words.assign(words.begin() + 2, words.end());
         if (action.words.empty())
           throw std::runtime_error("action without a verb");
-        result.actions.push_back(action);
+        (key == "at" ? result.actions : result.boot_actions).push_back(action);
       } else {
         throw std::runtime_error("unknown line '" + key + "'");
       }

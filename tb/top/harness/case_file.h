@@ -25,6 +25,13 @@ struct BeamSetup {
   bool check_rate = false;
   int reserve = 2048;
   int maximum = 47662;
+  std::vector<int> slot_quantum;   // per slot, -1 takes quantum
+  std::vector<int> slot_group;     // per slot, -1 takes slot % groups
+  std::vector<long long> group_increment;  // per group, -1 takes group_rate
+  std::vector<int> group_burst_of;         // per group, -1 takes group_burst
+
+  int quantum_of(int slot) const;
+  int parent_of(int slot) const;
 };
 
 struct Stream {
@@ -34,6 +41,9 @@ struct Stream {
   std::vector<int> beams;
   std::vector<int> classes = {0, 1, 2, 3};
   int terminals = 0;            // 0: every terminal of the beam
+  std::vector<int> slots;       // slots to pick from, in place of terminals
+  bool in_turn = false;         // beams and slots taken in turn, not at random
+  long long count = 0;          // 0: no limit
   Time from = 0, until = NEVER;
   int crc_error_every = 0;
   int truncate_every = 0;
@@ -43,6 +53,13 @@ struct Stream {
 struct Action {
   Time time = 0;
   std::vector<std::string> words;
+};
+
+// a DRR share between two terminals of one beam
+struct ShareCheck {
+  int beam = 0;
+  int slot_a = 0, slot_b = 0;
+  Time from = 0;
 };
 
 struct Case {
@@ -57,15 +74,21 @@ struct Case {
   Time link_transition = 300;
   double reference_ppm = 0.0;
   Time skew[4] = {0, 0, 0, 0};
+  Time link_start = 3000;       // ps after power-up
+  Time power_up_reset = 2 * US; // reset_n low at power-up
+  bool alarm_pin = false;       // alarm_n low through por, board and pll resets
   BeamSetup beams[8];
   std::vector<Stream> streams;
   std::vector<Action> actions;
+  std::vector<Action> boot_actions;  // timed from the first register file answer
+  std::vector<ShareCheck> shares;
   bool lockstep = true;
   bool register_sweep = false;  // read every unit's registers at the end
   int expect_corrected = 0;    // at least this many corrected errors
   int expect_double = 0;       // at least this many double errors
   int expect_retrains = 0;     // at least this many ingress retrains
   int expect_truncated = 0;    // at least this many packets cut at the ingress
+  int expect_link_failures = 0;  // exactly this many failed link returns
   std::vector<std::string> excused_checks;
 };
 

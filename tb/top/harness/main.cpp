@@ -6,6 +6,7 @@
 #include <cstring>
 #include <map>
 #include <memory>
+#include <sstream>
 #include <stdexcept>
 
 #include "Vtb_top.h"
@@ -61,6 +62,9 @@ void tb_force_unlock(int pll, int value);
 void tb_clock_edges(long long *rx, long long *tx, long long *sram, long long *core);
 int tb_contention();
 int tb_pins_only();
+int tb_pll_locked();
+void tb_read_upset(int chip, int word_address, long long mask);
+int tb_read_upset_pending();
 }
 
 class Bench {
@@ -90,6 +94,9 @@ class Bench {
   void action(const Action &item);
   void check_backlog(const char *when);
   void reset_sweep(int count);
+  void sample_alarm();
+  void end_alarm_interval();
+  void after_injection(int kind, int before, Time give_up, std::function<void(int)> then);
   void final_checks();
   void register_sweep();
   void expect_register(uint32_t address, uint32_t expected, const char *name);
@@ -119,6 +126,8 @@ class Bench {
     Stream setup;
     double due = 0.0;  // ps
     uint64_t count = 0;
+    size_t beam_turn = 0;
+    std::map<int, size_t> slot_turn;
   };
   std::vector<StreamState> streams_;
   std::map<int, uint32_t> flow_sequence_;
@@ -138,6 +147,12 @@ class Bench {
   Time pause_until_ = 0;          // the router sends only training words until then
   Time sweep_at_ = NEVER;         // run a reset sweep from the main loop
   int sweep_count_ = 0;
+  Time reference_stop_from_ = NEVER, reference_stop_until_ = NEVER;
+
+  // alarm_n against the por, board and pll resets, one report per interval
+  int reset_edges_ = 0;
+  Time alarm_high_from_ = NEVER;
+  std::string alarm_high_cause_;
 };
 
 
@@ -268,7 +283,7 @@ void Bench::write_block(uint32_t address, const std::vector<uint32_t> &values) {
 // phases
 
 bool Bench::bring_up() {
-  top_->reset_n = 0;
+  top_->reset_n = case_.power_up_reset > 0 ? 0 : 1;
   top_->spi_cs_n = 1;
   top_->spi_sck = 0;
   top_->spi_mosi = 0;
@@ -281,7 +296,18 @@ bool Bench::bring_up() {
   double half = 20000.0 / (1.0 + case_.reference_ppm * 1e-6);
   static std::function<void(double)> reference;
   reference = [this, half](double exact) {
+    Time time = Time(std::llround(exact));
+
+    // a stopped reference holds low, then restarts with a whole period
+    if (time >= reference_stop_from_ && time < reference_stop_until_) {
+      top_->ref_clk = 0;
+      double restart = double(reference_stop_until_) + half;
+      scheduler_.at(Time(std::llround(restart)), [restart] { reference(restart); });
+      return;
+    }
     top_->ref_clk ^= 1;
+    if (top_->ref_clk)
+      sample_alarm();
     double next = exact + half;
     scheduler_.at(Time(std::llround(next)), [next] { reference(next); });
   };
@@ -299,7 +325,7 @@ bool Bench::bring_up() {
     if (frame.tag.id)
       scoreboard().frame_end(frame.tag.id, frame.end, cut);
   };
-  link_->start(3 * NS);
+  link_->start(case_.link_start);
 
   for (int beam = 0; beam < 8; beam++) {
     Modulator &modulator = *modulators_[beam];
@@ -312,9 +338,11 @@ bool Bench::bring_up() {
     };
   }
 
-  run_for(2 * US);
-  top_->reset_n = 1;
-  note("board reset released");
+  if (case_.power_up_reset > 0) {
+    run_for(case_.power_up_reset);
+    top_->reset_n = 1;
+    note("board reset released");
+  }
 
   // the register file answers once the PLLs lock and the core leaves reset
   uint32_t ident = 0;
@@ -331,7 +359,64 @@ bool Bench::bring_up() {
   }
   note("register file answers");
 
+  for (const Action &item : case_.boot_actions)
+    scheduler_.at(current_time + item.time, [this, item] { action(item); });
   return true;
+}
+
+// Sample alarm_n at each ref_clk rising edge. Once reset_n has been low or a
+// PLL unlocked for 4 edges, alarm_n must be low until that ends.
+void Bench::sample_alarm() {
+  if (!case_.alarm_pin)
+    return;
+  svSetScope(svGetScopeFromName("TOP.tb_top"));
+  int locked = tb_pll_locked();
+  if (locked < 0 || pins_only) {
+    if (reset_edges_ == 0)
+      scoreboard().problem("alarm pin", "the alarm check needs the PLL lock inside the RTL build");
+    reset_edges_ = 1;
+    return;
+  }
+  bool board = top_->reset_n == 0;
+  bool in_reset = board || !locked;
+  reset_edges_ = in_reset ? reset_edges_ + 1 : 0;
+  bool wrong = reset_edges_ > 4 && top_->alarm_n;
+  if (wrong && alarm_high_from_ == NEVER) {
+    alarm_high_from_ = current_time;
+    alarm_high_cause_ = board ? "with reset_n low" : "with a PLL unlocked";
+  } else if (!wrong && alarm_high_from_ != NEVER) {
+    end_alarm_interval();
+  }
+}
+
+void Bench::end_alarm_interval() {
+  if (alarm_high_from_ == NEVER)
+    return;
+  scoreboard().problem("alarm pin", format("alarm_n high %s from %.3f us to %.3f us",
+                                           alarm_high_cause_.c_str(), alarm_high_from_ / 1e6,
+                                           current_time / 1e6));
+  alarm_high_from_ = NEVER;
+}
+
+// Wait for the armed SRAM injection of a kind to land, then hand on its word
+// address. Chip 0 takes every injection.
+void Bench::after_injection(int kind, int before, Time give_up,
+                            std::function<void(int)> then) {
+  svSetScope(svGetScopeFromName("TOP.tb_top.sram_0"));
+  int flipped = -1, lost = -1;
+  sram_last_injection(&flipped, &lost);
+  if (flipped != before) {
+    note(format("SRAM word %d (kind %d) written with the injection", flipped, kind));
+    then(flipped);
+    return;
+  }
+  if (current_time >= give_up) {
+    scoreboard().problem("injection", format("no SRAM write of kind %d within 2 ms", kind));
+    return;
+  }
+  scheduler_.at(current_time + 50 * NS, [this, kind, before, give_up, then] {
+    after_injection(kind, before, give_up, then);
+  });
 }
 
 // identity, configuration and link after a board reset
@@ -426,22 +511,29 @@ void Bench::configure() {
     double group_bytes = setup.group_rate_mbps * 1e6 / 8.0 * 2048.0 / 90e6;
     uint32_t group_increment = uint32_t(std::llround(group_bytes * 65536.0));
     for (int group = 0; group < setup.groups; group++) {
+      uint32_t increment = group_increment;
+      int burst = setup.group_burst;
+      if (group < int(setup.group_increment.size()) && setup.group_increment[group] >= 0)
+        increment = uint32_t(setup.group_increment[group]);
+      if (group < int(setup.group_burst_of.size()) && setup.group_burst_of[group] >= 0)
+        burst = setup.group_burst_of[group];
       write_block(reg::group_field(beam, group, reg::GROUP_INCREMENT),
-                  {group_increment, uint32_t(setup.group_burst)});
-      model.set_group(beam, group, group_increment, setup.group_burst);
+                  {increment, uint32_t(burst)});
+      model.set_group(beam, group, increment, burst);
     }
 
     // terminals, global ID beam * 256 + slot, every field in one burst
     std::vector<uint32_t> entries;
     for (int slot = 0; slot < setup.terminals; slot++) {
       int terminal = beam * 256 + slot;
-      int parent = slot % setup.groups;
+      int parent = setup.parent_of(slot);
+      int quantum = setup.quantum_of(slot);
       write_block(reg::terminal_field(beam, slot, reg::TERMINAL_QUANTUM),
-                  {uint32_t(setup.quantum), uint32_t(parent), 1u, uint32_t(terminal),
+                  {uint32_t(quantum), uint32_t(parent), 1u, uint32_t(terminal),
                    uint32_t(setup.class_quantum[1]), uint32_t(setup.class_quantum[2]),
                    uint32_t(setup.class_quantum[3])});
       entries.push_back(1u << 31 | uint32_t(beam) << 8 | uint32_t(slot));
-      model.set_terminal(beam, slot, true, parent, setup.quantum);
+      model.set_terminal(beam, slot, true, parent, quantum);
       for (int c = 1; c < 4; c++)
         model.set_class_quantum(beam, slot, c, setup.class_quantum[c]);
       model.map_terminal(terminal, beam, slot);
@@ -472,11 +564,20 @@ void Bench::verify_configuration(const char *when) {
                                                    when, beam, value, expected));
     if (setup.terminals > 0) {
       uint32_t quantum = read(reg::terminal_field(beam, 0, reg::TERMINAL_QUANTUM));
-      if (quantum != uint32_t(setup.quantum))
+      if (quantum != uint32_t(setup.quantum_of(0)))
         scoreboard().problem("configuration", format("%s: beam %d slot 0 quantum reads %u, "
                                                      "wrote %d",
-                                                     when, beam, quantum, setup.quantum));
+                                                     when, beam, quantum, setup.quantum_of(0)));
     }
+
+    // reserve and maximum are configuration, which no run-time reset clears
+    uint32_t reserve = read(reg::buffer_reserve(beam));
+    uint32_t maximum = read(reg::buffer_maximum(beam));
+    if (reserve != uint32_t(setup.reserve) || maximum != uint32_t(setup.maximum))
+      scoreboard().problem("configuration", format("%s: beam %d reserve and maximum read %u and "
+                                                   "%u, wrote %d and %d",
+                                                   when, beam, reserve, maximum, setup.reserve,
+                                                   setup.maximum));
   }
   std::vector<uint32_t> table(4, 0);
   for (int dscp = 0; dscp < 64; dscp++)
@@ -517,6 +618,8 @@ Frame *Bench::next_frame(Time time) {
     Time until = state.setup.until == NEVER ? NEVER : traffic_origin_ + state.setup.until;
     if (time < from || time >= until || state.due > double(time))
       continue;
+    if (state.setup.count > 0 && state.count >= uint64_t(state.setup.count))
+      continue;
     if (!chosen || state.due < chosen->due)
       chosen = &state;
   }
@@ -531,10 +634,17 @@ Frame *Bench::next_frame(Time time) {
     chosen->due = double(time);
 
   // destination, class and IP version
-  int beam = stream.beams[random_.range(0, int(stream.beams.size()) - 1)];
+  int beam = stream.in_turn ? stream.beams[chosen->beam_turn++ % stream.beams.size()]
+                            : stream.beams[random_.range(0, int(stream.beams.size()) - 1)];
   const BeamSetup &setup = case_.beams[beam];
   int terminals = stream.terminals > 0 ? stream.terminals : setup.terminals;
-  int slot = random_.range(0, terminals - 1);
+  int slot;
+  if (!stream.slots.empty())
+    slot = stream.in_turn ? stream.slots[chosen->slot_turn[beam]++ % stream.slots.size()]
+                          : stream.slots[random_.range(0, int(stream.slots.size()) - 1)];
+  else
+    slot = stream.in_turn ? int(chosen->slot_turn[beam]++ % size_t(terminals))
+                          : random_.range(0, terminals - 1);
   int terminal = beam * 256 + slot;
   bool unmapped = stream.unmapped_every && chosen->count % stream.unmapped_every == 0;
   if (unmapped) {
@@ -588,6 +698,10 @@ Frame *Bench::next_frame(Time time) {
 void Bench::start_traffic(Time origin) {
   traffic_origin_ = origin;
   for (const Stream &stream : case_.streams) {
+    for (int beam : stream.beams)
+      for (int slot : stream.slots)
+        if (slot >= case_.beams[beam].terminals)
+          throw std::runtime_error(format("slot %d is not in use on beam %d", slot, beam));
     StreamState state;
     state.setup = stream;
     state.due = double(origin + stream.from);
@@ -849,11 +963,49 @@ void Bench::action(const Action &item) {
       throw std::runtime_error("unknown reset domain " + domain);
     }
   } else if (verb == "sram") {
-    // sram <single|double|lost> <data|link1|link2|link3> [chip]
-    std::string kind_name = word(2);
-    int kind = kind_name == "data" ? 0 : kind_name == "link1" ? 1 : kind_name == "link2" ? 2 : 3;
+    // sram <single|double|lost|read_single|read_double> <data|link1|link2|link3> [chip]
+    std::vector<int> kinds;
+    std::stringstream list(word(2));
+    std::string kind_name;
+    while (std::getline(list, kind_name, ',')) {
+      if (kind_name != "data" && kind_name != "link1" && kind_name != "link2" && kind_name != "link3")
+        throw std::runtime_error("unknown SRAM word kind " + kind_name);
+      kinds.push_back(kind_name == "data" ? 0 : kind_name[4] - '0');
+    }
+    int kind = kinds.at(0);
+    long long mask = word(1).find("single") != std::string::npos ? 1ll << 5 : 1ll << 5 | 1ll << 17;
     svSetScope(svGetScopeFromName("TOP.tb_top.sram_0"));
-    if (word(1) == "single") {
+    int before = -1, unused = -1;
+    sram_last_injection(&before, &unused);
+    if (kinds.size() > 1 && word(1) != "single" && word(1) != "double")
+      throw std::runtime_error("only a stored flip takes several copies");
+    if (kinds.size() > 1) {
+      // Flip the other copies of the same cell once they are written. The
+      // copies of one link go out together, so 2 us is ample.
+      sram_arm_flip(kind, mask);
+      after_injection(kind, before, current_time + 2000 * US, [this, kinds, mask](int address) {
+        scheduler_.at(current_time + 2 * US, [kinds, mask, address] {
+          svSetScope(svGetScopeFromName("TOP.tb_top.sram_0"));
+          for (size_t k = 1; k < kinds.size(); k++)
+            for (int bit = 0; bit < 36; bit++)
+              if (mask >> bit & 1)
+                sram_flip(address + kinds[k] - kinds[0], bit);
+          note(format("flipped the same bits in %zu more copies of that link", kinds.size() - 1));
+        });
+      });
+      if (kind == 0 && word(1) == "double")
+        injected_double_++;
+    } else if (word(1) == "read_single" || word(1) == "read_double") {
+      // The stored word stays good, and only its first read after the
+      // write returns the flipped bits.
+      sram_arm_flip(kind, 0);
+      after_injection(kind, before, current_time + 2000 * US, [mask](int address) {
+        svSetScope(svGetScopeFromName("TOP.tb_top"));
+        tb_read_upset(0, address, mask);
+      });
+      if (kind == 0 && word(1) == "read_double")
+        injected_double_++;
+    } else if (word(1) == "single") {
       sram_arm_flip(kind, 1ll << 5);
     } else if (word(1) == "double") {
       sram_arm_flip(kind, 1ll << 5 | 1ll << 17);
@@ -864,6 +1016,79 @@ void Bench::action(const Action &item) {
       svSetScope(svGetScopeFromName(chip ? "TOP.tb_top.sram_1" : "TOP.tb_top.sram_0"));
       sram_lose_write(kind);
     }
+  } else if (verb == "beam_rate") {
+    // beam_rate <beams> <mbps> [burst]: program the shaper, the rate check follows
+    for (int beam : parse_list(word(1), 0, 7)) {
+      BeamSetup &setup = case_.beams[beam];
+      setup.rate_mbps = std::stod(word(2));
+      if (words.size() > 3)
+        setup.burst = std::stoi(words[3]);
+      spi_->write(reg::beam_increment(beam), {beam_increment(beam), uint32_t(setup.burst)});
+    }
+  } else if (verb == "write") {
+    // write <address> <value>
+    spi_->write(uint32_t(std::stoul(word(1), nullptr, 0)), {uint32_t(std::stoul(word(2), nullptr, 0))});
+  } else if (verb == "register") {
+    // register <address> <value> [mask] [rule]
+    uint32_t address = uint32_t(std::stoul(word(1), nullptr, 0));
+    uint32_t value = uint32_t(std::stoul(word(2), nullptr, 0));
+    uint32_t mask = words.size() > 3 ? uint32_t(std::stoul(words[3], nullptr, 0)) : 0xFFFFFFFFu;
+    std::string rule = words.size() > 4 ? words[4] : "register";
+    spi_->read(address, 1, [address, value, mask, rule](const std::vector<uint32_t> &answer) {
+      uint32_t seen = answer[0];
+      if ((seen & mask) != (value & mask))
+        scoreboard().problem(rule, format("%06x reads %08x, expected %08x under mask %08x",
+                                          address, seen, value & mask, mask));
+      else
+        note(format("%s: %06x reads %08x", rule.c_str(), address, seen));
+    });
+  } else if (verb == "pin") {
+    // pin alarm_n <level> [rule]
+    if (word(1) != "alarm_n")
+      throw std::runtime_error("only alarm_n can be sampled");
+    int level = std::stoi(word(2));
+    std::string rule = words.size() > 3 ? words[3] : "pin";
+    if (top_->alarm_n != level)
+      scoreboard().problem(rule, format("alarm_n is %d, expected %d", top_->alarm_n, level));
+    else
+      note(format("%s: alarm_n is %d", rule.c_str(), level));
+  } else if (verb == "fifo_idle") {
+    // fifo_idle <beams>: every reserved framer FIFO word was consumed
+    for (int beam : parse_list(word(1), 0, 7))
+      spi_->read(reg::engine(beam) | 0x04, 1, [beam](const std::vector<uint32_t> &answer) {
+        uint32_t reserved = answer[0] & 0xFFFF, consumed = answer[0] >> 16;
+        if (reserved != consumed)
+          scoreboard().problem("FIFO words at idle",
+                               format("beam %d: FIFO_WORDS %08x, %u words reserved and %u consumed",
+                                      beam, answer[0], reserved, consumed));
+        else
+          note(format("beam %d: FIFO_WORDS %08x at idle", beam, answer[0]));
+      });
+  } else if (verb == "error_last") {
+    // error_last: the last correction is the buffer's, at the injected word
+    svSetScope(svGetScopeFromName("TOP.tb_top.sram_0"));
+    int flipped = -1, lost = -1;
+    sram_last_injection(&flipped, &lost);
+    uint32_t expected = 1u << 31 | 8u << 24 | uint32_t(flipped & 0xFFFFF);
+    spi_->read(reg::ERROR_LAST, 1, [expected, flipped](const std::vector<uint32_t> &answer) {
+      if (flipped < 0 || (answer[0] & 0x8F0FFFFF) != expected)
+        scoreboard().problem("ERROR_LAST", format("reads %08x, expected %08x (buffer, SRAM word "
+                                                  "%d)",
+                                                  answer[0], expected, flipped));
+      else
+        note(format("ERROR_LAST reads %08x", answer[0]));
+    });
+  } else if (verb == "reference_stop") {
+    // reference_stop <microseconds>: ref_clk stops, so both PLLs lose lock
+    disrupted_ = true;
+    Time length = Time(std::stod(word(1)) * 1e6);
+    reference_stop_from_ = current_time;
+    reference_stop_until_ = current_time + length;
+    scoreboard().excuse_until(current_time, -1);
+    scoreboard().excuse_window(current_time, current_time + length + 100 * US, -1);
+    verify_at_ = current_time + length + 300 * US;
+    for (int beam = 0; beam < 8; beam++)
+      scoreboard().allow_bad_frames(beam, 1);
   } else if (verb == "ram") {
     // ram <beam> <queue|node|terminal|group|bitmap> <address> <single|double>
     // Node addresses 0 to 255 are terminal records and 256 to 271 group records.
@@ -898,6 +1123,21 @@ void Bench::final_checks() {
   Scoreboard &board = scoreboard();
   board.excuse_any(injected_double_);
   board.check_no_loss();
+  end_alarm_interval();
+  svSetScope(svGetScopeFromName("TOP.tb_top"));
+  if (tb_read_upset_pending())
+    board.problem("injection", "an armed SRAM read upset found no read of its word");
+  if (board.link_failures() != case_.expect_link_failures && case_.expect_link_failures > 0)
+    board.problem("failed link return", format("%d failed link returns, expected %d",
+                                               board.link_failures(),
+                                               case_.expect_link_failures));
+
+  // terminal shares under deficit round robin
+  for (const ShareCheck &share : case_.shares) {
+    const BeamSetup &setup = case_.beams[share.beam];
+    board.check_share(share.beam, share.slot_a, share.slot_b, setup.quantum_of(share.slot_a),
+                      setup.quantum_of(share.slot_b), traffic_origin_ + share.from);
+  }
 
   // beam rates over the window, against the programmed increment
   if (case_.rate_until > case_.rate_from) {
@@ -1113,7 +1353,7 @@ void Bench::register_sweep() {
                 read(reg::group_field(beam, 0, 2)), read(reg::group_field(beam, 0, 3))));
     int slot = setup.terminals - 1;
     expect_register(reg::terminal_field(beam, slot, reg::TERMINAL_PARENT),
-                    uint32_t(slot % setup.groups), "TERMINAL_PARENT");
+                    uint32_t(setup.parent_of(slot)), "TERMINAL_PARENT");
     expect_register(reg::terminal_field(beam, slot, reg::TERMINAL_IN_USE), 1, "TERMINAL_IN_USE");
     expect_register(reg::terminal_field(beam, slot, reg::TERMINAL_ID), uint32_t(beam * 256 + slot),
                     "TERMINAL_ID");
@@ -1194,6 +1434,7 @@ int Bench::run() {
   note(format("case %s: %s", case_.name.c_str(), case_.title.c_str()));
   if (pins_only)
     note("pins-only mode: no lockstep with the model, no access inside the design");
+  scoreboard().expect_link_failures(case_.expect_link_failures);
   bool ready = bring_up();
   if (ready)
     configure();

@@ -2,6 +2,7 @@
 
 #include "scoreboard.h"
 
+#include <algorithm>
 #include <cmath>
 #include <cstdlib>
 
@@ -144,7 +145,7 @@ void Scoreboard::accept(int beam, std::vector<uint8_t> &payload, Time start, Tim
                             tag.terminal, tag.class_id, tag.id, tag.flow_sequence, last->second));
   last_flow_sequence_[flow] = tag.flow_sequence;
 
-  deliveries_[beam].push_back({start, tag.length});
+  deliveries_[beam].push_back({start, tag.length, tag.terminal});
   beam_bytes_[beam] += tag.length;
 }
 
@@ -204,7 +205,18 @@ void Scoreboard::engine_link(int beam, long long cycle, int slot, int class_id, 
     // leaves the lockstep and the queue's packets may be lost.
     note(format("beam %d slot %d class %d: failed link return, the queue is flushed", beam, slot,
                 class_id));
-    problem("failed link return", format("beam %d slot %d class %d", beam, slot, class_id));
+    if (link_failures_seen_++ < link_failures_allowed_) {
+      // An injected failure drops the packet in flight and flushes the
+      // queue, so none of the queue's packets sent so far may arrive.
+      for (auto &entry : packets_) {
+        SentPacket &packet = entry.second;
+        if (packet.beam == beam && packet.slot == slot && packet.tag.class_id == class_id &&
+            !packet.delivered && packet.start <= now())
+          packet.expect = Expect::NEVER_DELIVERED;
+      }
+    } else {
+      problem("failed link return", format("beam %d slot %d class %d", beam, slot, class_id));
+    }
     stop_serving(beam, slot, class_id);
     return;
   }
@@ -376,6 +388,58 @@ void Scoreboard::check_rate(int beam, Time from, Time until, double expected_mbp
   if (std::fabs(error) > tolerance)
     problem("rate", format("beam %d: %.3f Mb/s against %.3f Mb/s programmed", beam, mbps,
                            expected_mbps));
+}
+
+// Deficit round robin between two terminals that hold packets all through
+// the window, which ends at the last packet of the first one to empty. Each
+// terminal's bytes must stay within its quantum plus one largest packet of
+// its share of the bytes of both.
+void Scoreboard::check_share(int beam, int slot_a, int slot_b, int quantum_a, int quantum_b,
+                             Time from) {
+  int terminal_a = beam * 256 + slot_a, terminal_b = beam * 256 + slot_b;
+  Time last_a = -1, last_b = -1;
+  for (const Delivery &delivery : deliveries_[beam]) {
+    if (delivery.start < from)
+      continue;
+    if (delivery.terminal == terminal_a)
+      last_a = std::max(last_a, delivery.start);
+    if (delivery.terminal == terminal_b)
+      last_b = std::max(last_b, delivery.start);
+  }
+  if (last_a < 0 || last_b < 0) {
+    problem("share", format("beam %d: no packet of slot %d or %d after %.1f us", beam, slot_a,
+                            slot_b, from / 1e6));
+    return;
+  }
+  Time until = std::min(last_a, last_b);
+  long long bytes_a = 0, bytes_b = 0;
+  int packets = 0, largest = 0;
+  for (const Delivery &delivery : deliveries_[beam]) {
+    if (delivery.start < from || delivery.start > until)
+      continue;
+    if (delivery.terminal != terminal_a && delivery.terminal != terminal_b)
+      continue;
+    (delivery.terminal == terminal_a ? bytes_a : bytes_b) += delivery.length;
+    largest = std::max(largest, delivery.length);
+    packets++;
+    if (getenv("TB_DEBUG") && packets % 20 == 0)
+      note(format("share: %d packets to %.1f us, slots %d and %d at %lld and %lld bytes", packets,
+                  delivery.start / 1e6, slot_a, slot_b, bytes_a, bytes_b));
+  }
+  double effective_a = std::max(quantum_a, 2048), effective_b = std::max(quantum_b, 2048);
+  double total = double(bytes_a + bytes_b);
+  double share_a = total * effective_a / (effective_a + effective_b);
+  double share_b = total - share_a;
+  note(format("beam %d: slots %d and %d sent %lld and %lld bytes in %d packets from %.1f to "
+              "%.1f us, ratio 1 to %.2f, quanta 1 to %.2f",
+              beam, slot_a, slot_b, bytes_a, bytes_b, packets, from / 1e6, until / 1e6,
+              bytes_a ? double(bytes_b) / double(bytes_a) : 0.0, effective_b / effective_a));
+  if (std::fabs(double(bytes_a) - share_a) > effective_a + largest ||
+      std::fabs(double(bytes_b) - share_b) > effective_b + largest)
+    problem("share", format("beam %d: slots %d and %d sent %lld and %lld bytes, shares %.0f and "
+                            "%.0f, allowed %.0f and %.0f bytes off",
+                            beam, slot_a, slot_b, bytes_a, bytes_b, share_a, share_b,
+                            effective_a + largest, effective_b + largest));
 }
 
 }  // namespace tb

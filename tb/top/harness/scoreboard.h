@@ -29,6 +29,7 @@ struct SentPacket {
 struct Delivery {
   Time start;
   int length;
+  int terminal;
 };
 
 class Scoreboard {
@@ -74,6 +75,10 @@ class Scoreboard {
   // end of run checks
   void check_no_loss();
   void check_rate(int beam, Time from, Time until, double expected_mbps, double tolerance);
+  void check_share(int beam, int slot_a, int slot_b, int quantum_a, int quantum_b, Time from);
+  // failed link returns that a case injects, each flushing its queue
+  void expect_link_failures(int count) { link_failures_allowed_ = count; }
+  int link_failures() const { return link_failures_seen_; }
   int delivered_count() const { return delivered_total_; }
   int sent_count() const { return int(packets_.size()); }
   int decisions() const { return decisions_; }
@@ -106,6 +111,8 @@ class Scoreboard {
   int delivered_total_ = 0;
   long long beam_bytes_[8] = {};
   uint16_t last_consumed_[8] = {};
+  int link_failures_allowed_ = 0;
+  int link_failures_seen_ = 0;
   bool decision_open_[8] = {};
 };
 

@@ -22,7 +22,9 @@ RESET := $(ROOT)/rtl/common/sync_bits.sv \
          $(ROOT)/rtl/top/reset_control_copy.sv \
          $(ROOT)/rtl/top/reset_control.sv
 
-# PLUSARGS reaches both simulators, for example +framer_selftest=words
+# PLUSARGS reaches both simulators, for example +framer_selftest=words.
+# Icarus runs the cut sweep on one frame length, because it is about 18 times
+# slower than Verilator on this bench.
 PLUSARGS ?=
 
 .PHONY: test lint compile-icarus run run-icarus reset selftest
@@ -57,7 +59,7 @@ run-icarus:
 	mkdir -p $(BUILD)
 	iverilog -g2012 -o $(BUILD)/framer_tb.vvp -s tb_beam_framer $(RTL) $(BENCH) 2> $(BUILD)/icarus_tb.log || { cat $(BUILD)/icarus_tb.log; exit 1; }
 	@echo "framer: icarus run"
-	vvp -n $(BUILD)/framer_tb.vvp $(PLUSARGS) | grep -v '^- \|VCD\|\$$finish' | tee $(BUILD)/icarus_run.log
+	vvp -n $(BUILD)/framer_tb.vvp +framer_sweep=short $(PLUSARGS) | grep -v '^- \|VCD\|\$$finish' | tee $(BUILD)/icarus_run.log
 	tail -1 $(BUILD)/icarus_run.log | grep -q -E "^[0-9]+ passed, 0 failed$$"
 
 # every planted group of checks must fail, outside the test target

@@ -30,6 +30,13 @@ module tb_beam_framer;
     if ($value$plusargs("framer_selftest=%s", selftest))
       $display("framer: self-test %s, the checks of that group must fail", selftest);
 
+  // +framer_sweep=short cuts only the 228-byte frame in phase 10, for the
+  // slower simulator
+  string sweep_set = "full";
+
+  initial
+    void'($value$plusargs("framer_sweep=%s", sweep_set));
+
   task automatic check_planted(input string mode, input bit condition, input string message);
     check(condition ^ (selftest == mode), message);
   endtask
@@ -138,6 +145,24 @@ module tb_beam_framer;
     end
   end
 
+  // The cut sweep gives the modulator a buffer of its granted credits and
+  // takes the cut frame out of the expected packets while its cut is open.
+  bit          sweeping = 1'b0;
+  int          modulator_buffer = 64 * INITIAL_CREDITS;
+  int          overrun = 0;
+  int          cut_length = 0;
+  logic [7:0]  cut_bytes[$];
+  int          frames_cut = 0;
+  int          headers_refused = 0;
+  bit          first_seen = 1'b0;
+  bit          last_seen = 1'b0;
+  bit          recording = 1'b0;
+  logic [3:0]  pin_record[$];
+
+  int          first_length = 0;
+
+  localparam int LAST_LENGTH  = 80;
+
   // modulator receiver: recover nibbles, then frames
   typedef enum int {HUNT, PREAMBLE_HIGH, SFD_LOW, SFD_HIGH, LENGTH, PAYLOAD, CHECK} receive_state_t;
 
@@ -156,16 +181,39 @@ module tb_beam_framer;
   longint      bytes_declared = 0;
   int          aborted_length = 0;
 
+  // match a frame against the cut frame of the sweep, sent whole or cut
+  task automatic finish_cut_frame(input bit good);
+    if (good) begin
+      frames_good++;
+      for (int i = 0; i < cut_length; i++)
+        if (i < frame_bytes.size() && frame_bytes[i] != cut_bytes[i]) begin
+          check(1'b0, $sformatf("uncut frame byte %0d is %02h, expected %02h", i, frame_bytes[i],
+                                cut_bytes[i]));
+          break;
+        end
+    end else begin
+      frames_bad++;
+      frames_cut++;
+    end
+    cut_length = 0;
+  endtask
+
   task automatic finish_frame();
     bit good;
     int length;
     good = (~frame_crc) == frame_check;
-    if (good) begin
+    if (sweeping && cut_length != 0 && (!good || frame_length == cut_length)) begin
+      finish_cut_frame(good);
+    end else if (good) begin
       frames_good++;
       if (expected_length.size() == 0) begin
         check(1'b0, "frame received with no packet expected");
       end else begin
         length = expected_length.pop_front();
+        if (sweeping && length == first_length)
+          first_seen = 1'b1;
+        if (sweeping && length == LAST_LENGTH)
+          last_seen = 1'b1;
         check(length == frame_length, $sformatf("frame length %0d, expected %0d", frame_length, length));
         for (int i = 0; i < length; i++) begin
           logic [7:0] want;
@@ -192,6 +240,8 @@ module tb_beam_framer;
   endtask
 
   task automatic take_nibble(input logic [3:0] nibble);
+    if (recording && pin_record.size() < 80)
+      pin_record.push_back(nibble);
     case (receive_state)
       HUNT:          if (nibble == 4'h5) receive_state = PREAMBLE_HIGH;
       PREAMBLE_HIGH: if (nibble == 4'h5) receive_state = SFD_LOW; else receive_state = HUNT;
@@ -209,15 +259,21 @@ module tb_beam_framer;
           frame_crc = crc_byte(crc_byte(frame_crc, frame_length_field[7:0]), frame_length_field[15:8]);
           frame_length = int'(frame_length_field);
           if (frame_length < 64 || frame_length > 2047) begin
-            frames_rejected++;
+            if (sweeping)
+              headers_refused++;
+            else
+              frames_rejected++;
             receive_state = HUNT;
           end else begin
             occupancy += frame_length;
             bytes_declared += frame_length;
             if (occupancy > peak_occupancy)
               peak_occupancy = occupancy;
-            check(occupancy <= 64 * INITIAL_CREDITS,
-                  $sformatf("modulator buffer overrun, %0d bytes held", occupancy));
+            if (sweeping && occupancy - modulator_buffer > overrun)
+              overrun = occupancy - modulator_buffer;
+            if (!sweeping)
+              check(occupancy <= 64 * INITIAL_CREDITS,
+                    $sformatf("modulator buffer overrun, %0d bytes held", occupancy));
             frame_bytes.delete();
             nibble_count  = 0;
             receive_state = PAYLOAD;
@@ -272,13 +328,14 @@ module tb_beam_framer;
   // abandons the packet as it does in the buffer read side.
   int words_of_packet = 0;
 
-  task automatic send_packet(input int length, input bit drop, input int cut_at = -1);
+  task automatic send_packet(input int length, input bit drop, input int cut_at = -1,
+                             input bit no_zero_nibble = 1'b0);
     int          words;
     logic [7:0]  data[];
     words = (length + 7) / 8;
     data  = new[length];
     foreach (data[i])
-      data[i] = 8'($urandom);
+      data[i] = no_zero_nibble ? {4'($urandom_range(1, 15)), 4'($urandom_range(1, 15))} : 8'($urandom);
 
     while (512 - (words_written - int'(gray_to_binary(consumed_sync2))) < words)
       @(negedge core_clk);
@@ -503,6 +560,264 @@ module tb_beam_framer;
     endcase
   endfunction
 
+  // Nibbles of the cut frame that reached the pins, counted as far as the pins
+  // can tell, since a cut before a zero nibble looks like a cut after it. A
+  // frame that was not cut gives WHOLE_FRAME.
+  localparam int WHOLE_FRAME = 1000;
+
+  int         probe_length;
+  logic [7:0] probe_bytes[$];
+
+  function automatic logic [3:0] probe_nibble(input int index);
+    logic [7:0] value;
+    if (index < 4)
+      return index == 3 ? 4'hD : 4'h5;
+    if (index < 8)
+      return 4'(probe_length >> (4 * (index - 4)));
+    value = probe_bytes[(index - 8) / 2];
+    return index % 2 == 1 ? value[7:4] : value[3:0];
+  endfunction
+
+  function automatic int nibbles_through();
+    int start;
+    start = 0;
+    while (start < pin_record.size() && pin_record[start] == 4'h0)
+      start++;
+    if (start == pin_record.size())
+      return 0;
+    for (int i = 0; start + i < pin_record.size(); i++)
+      if (pin_record[start + i] != probe_nibble(i))
+        return pin_record[start + i] == 4'h0 ? i : -1;
+    return WHOLE_FRAME;
+  endfunction
+
+  // Send frames F, P and Q back to back and cut P with a tx reset or a flush
+  // asserted `offset` tx cycles after F has left the pins. Check that the
+  // framer charged what the modulator took, then stall the modulator and
+  // offer more than its room in 64-byte packets.
+  task automatic cut_point(input bit flush, input int length, input int offset, output int through);
+    logic [31:0] value;
+    int          sent_before, charged, taken, fill, frames_seen, waited, lowest;
+    longint      declared_before;
+    string       label;
+
+    // F covers the time to write P, so that P follows F without waiting
+    first_length = 100 + length / 8;
+
+    // wait for an empty FIFO and room for all three
+    drain_enable = 1'b1;
+    waited = 0;
+    while ((int'(gray_to_binary(completed_gray)) != packets_queued ||
+            occupancy > modulator_buffer - first_length - length - LAST_LENGTH - 128) && waited < 2000) begin
+      #1_000_000;
+      waited++;
+    end
+    check(waited < 2000, "cut sweep: room for the next frames");
+
+    // Hold the credits from here on, because a credit job can delay the
+    // start of P by a few cycles.
+    hold_credits();
+    host_read(REGISTER_BYTES_SENT, value);
+    sent_before     = int'(value[21:0]);
+    declared_before = bytes_declared;
+
+    // queue F, P and Q, then wait for F at the pins
+    first_seen = 1'b0;
+    last_seen  = 1'b0;
+    send_packet(first_length, 1'b0);
+    send_packet(length, 1'b0, -1, 1'b1);
+    send_packet(LAST_LENGTH, 1'b0);
+    check(!first_seen, $sformatf("cut sweep: %0d-byte frame written before the first frame ended", length));
+    waited = 0;
+    while (!first_seen && waited < 4000) begin
+      @(negedge tx_clk);
+      waited++;
+    end
+    check(first_seen, "cut sweep: first frame received");
+
+    // take P out of the expected packets while its cut is open
+    cut_length   = expected_length.pop_front();
+    probe_length = cut_length;
+    cut_bytes.delete();
+    for (int i = 0; i < cut_length; i++)
+      cut_bytes.push_back(expected_bytes.pop_front());
+    probe_bytes.delete();
+    foreach (cut_bytes[i])
+      probe_bytes.push_back(cut_bytes[i]);
+    pin_record.delete();
+    recording = 1'b1;
+    // Resets change just after a tx_clk edge, as they leave their
+    // synchronizers, so the gearing reset clears whole nibbles.
+    repeat (offset + 1) @(posedge tx_clk);
+    #100;
+
+    if (!flush) begin
+      // a short host tx reset, then Q must follow the muted frame
+      tx_reset = 1'b1;
+      repeat (4) @(posedge tx_clk);
+      #100;
+      tx_reset = 1'b0;
+      waited = 0;
+      while (!last_seen && waited < 1000) begin
+        #100_000;
+        waited++;
+      end
+      check(last_seen, $sformatf("cut sweep: frame after the tx reset at offset %0d received", offset));
+    end else begin
+      // core reset with flush and gearing reset, released as the reset sequencer does
+      tx_reset_flush = 1'b1;
+      gearing_reset  = 1'b1;
+      @(negedge core_clk);
+      core_reset = 1'b1;
+      repeat (27) @(posedge tx_clk);
+      #100;
+      tx_reset_flush = 1'b0;
+      gearing_reset  = 1'b0;
+      #360_000;
+      @(negedge core_clk);
+      core_reset = 1'b0;
+      words_written   = 0;
+      packets_queued  = 0;
+      frames_at_reset = frames_good;
+      expected_length.delete();
+      expected_bytes.delete();
+
+      // idle link of 4,104 nibbles, in which a decoded cut frame runs out
+      #56_000_000;
+      check(receive_state == HUNT,
+            $sformatf("cut sweep: modulator idle after the flush at offset %0d", offset));
+    end
+    recording = 1'b0;
+    through   = nibbles_through();
+    cut_length = 0;
+    if (through < 0) begin
+      string nibbles;
+      nibbles = "";
+      foreach (pin_record[i])
+        nibbles = {nibbles, $sformatf("%h", pin_record[i])};
+      check(1'b0, $sformatf("cut sweep: pins show a corrupted frame at offset %0d, nibbles %s", offset,
+                            nibbles));
+    end
+
+    // charge against take
+    host_read(REGISTER_BYTES_SENT, value);
+    charged = int'(22'(int'(value[21:0]) - sent_before));
+    // name every cut that leaves the pins the same
+    lowest = through;
+    while (lowest > 0 && lowest < WHOLE_FRAME && seen_through(length, lowest - 1) == through)
+      lowest--;
+    if (through == WHOLE_FRAME)
+      label = "not cut";
+    else if (lowest < through)
+      label = $sformatf("cut after %0d to %0d nibbles", lowest, through);
+    else
+      label = $sformatf("cut after %0d nibbles", through);
+    taken = int'(bytes_declared - declared_before);
+    check_planted("charge", charged == taken,
+                  $sformatf("%s, %0d-byte frame %s (offset %0d): framer charged %0d, modulator took %0d",
+                            flush ? "flush" : "tx reset", length, label, offset, charged, taken));
+
+    // offer three packets more than the stalled modulator has room for
+    overrun = 0;
+    fill    = (modulator_buffer - occupancy) / 64 + 3;
+    for (int i = 0; i < fill; i++)
+      send_packet(64, 1'b0);
+    waited = 0;
+    do begin
+      frames_seen = frames_good;
+      #4_000_000;
+      waited++;
+    end while ((frames_good != frames_seen || receive_state != HUNT) && waited < 100);
+    check_planted("charge", overrun == 0,
+                  $sformatf("%s, %0d-byte frame %s (offset %0d): framer sent %0d bytes beyond the %0d-byte buffer",
+                            flush ? "flush" : "tx reset", length, label, offset, overrun, modulator_buffer));
+    $display("framer: %s at offset %0d, %0d-byte frame %s, charged %0d, taken %0d, %0d bytes over the buffer",
+             flush ? "flush" : "tx reset", offset, length, label, charged, taken, overrun);
+    drain_enable = 1'b1;
+  endtask
+
+  // grant the modulator a buffer of this many credits, at an idle link
+  task automatic set_credits(input int credits);
+    drain_enable = 1'b1;
+    while (int'(gray_to_binary(completed_gray)) != packets_queued || occupancy != 0)
+      #1_000_000;
+    #4_000_000;
+    host_write(REGISTER_INITIAL_CREDITS, credits);
+    modulator_buffer = 64 * credits;
+  endtask
+
+  // nibbles through for a cut after `cut` nibbles, as the pins show it
+  function automatic int seen_through(input int length, input int cut);
+    int through;
+    through = cut;
+    while ((through == 4 && length[3:0] == 4'h0) || (through == 5 && length[7:4] == 4'h0) ||
+           (through == 6 && length[11:8] == 4'h0) || (through == 7 && length[15:12] == 4'h0))
+      through++;
+    return through;
+  endfunction
+
+  // Sweep the cut of one frame over offsets until the pins have shown every
+  // cut from 0 to 10 nibbles, then cut once more 3 nibbles later. The first
+  // series of each kind starts early enough to find the offset of a cut
+  // after 0 nibbles, and the others start one offset before it.
+  task automatic cut_series(input bit flush, input int length, inout int zero_offset);
+    int    offset, through, last_offset;
+    bit    seen[11];
+    bit    complete, first_point;
+    string covered;
+    realtime started;
+
+    started = $realtime;
+    set_credits((100 + length / 8 + length + LAST_LENGTH + 256 + 63) / 64);
+    offset      = zero_offset < 0 ? 10 : zero_offset - 1;
+    last_offset = offset + 30;
+    covered     = "";
+    complete    = 1'b0;
+    first_point = 1'b1;
+    foreach (seen[i])
+      seen[i] = 1'b0;
+    while (!complete && offset <= last_offset) begin
+      cut_point(flush, length, offset, through);
+      if (through == WHOLE_FRAME)
+        covered = {covered, " whole"};
+      else
+        covered = {covered, $sformatf(" %0d", through)};
+      if (through >= 0 && through <= 10)
+        seen[through] = 1'b1;
+
+      // place the cut after 0 nibbles from a cut in the preamble
+      if (zero_offset < 0 && through >= 1 && through <= 3)
+        zero_offset = offset - through;
+
+      // step back if the first cut already fell inside the header
+      if (first_point && through >= 1 && through <= 10 && offset > 0) begin
+        offset      = offset > through + 1 ? offset - through - 1 : 0;
+        last_offset = offset + 30;
+      end else begin
+        offset++;
+      end
+      first_point = 1'b0;
+
+      complete = 1'b1;
+      for (int cut = 0; cut <= 10; cut++)
+        if (!seen[seen_through(length, cut)])
+          complete = 1'b0;
+    end
+    if (!complete) begin
+      string missing;
+      missing = "";
+      for (int cut = 0; cut <= 10; cut++)
+        if (!seen[seen_through(length, cut)])
+          missing = {missing, $sformatf(" %0d", cut)};
+      check(1'b0, $sformatf("%s sweep of the %0d-byte frame never showed a cut after%s nibbles",
+                            flush ? "flush" : "tx reset", length, missing));
+    end
+    cut_point(flush, length, offset + 2, through);
+    covered = {covered, $sformatf(" %0d", through)};
+    $display("framer: %s sweep of the %0d-byte frame done in %0.0f us, nibbles through:%s",
+             flush ? "flush" : "tx reset", length, ($realtime - started) / 1.0e6, covered);
+  endtask
+
   localparam int TIMEOUT_CYCLES = 3000;
   localparam int LOW_CREDITS    = 16;
 
@@ -513,6 +828,7 @@ module tb_beam_framer;
   int          balance_before, balance_after;
   int          cycles;
   bit          writer_done;
+  int          tx_first, flush_first;
 
   initial begin
     $display("framer: start, beam %0d, %0d initial credits", BEAM, INITIAL_CREDITS);
@@ -823,6 +1139,31 @@ module tb_beam_framer;
 
     final_accounting("after the core reset");
 
+    // a frame cut anywhere in its header
+    if (sweep_set == "short")
+      $display("framer: phase 10, tx reset and flush swept over the header of a 228-byte frame");
+    else
+      $display("framer: phase 10, tx reset and flush swept over the header of a 228, 1728 and 739-byte frame");
+    sweeping = 1'b1;
+    tx_first    = -1;
+    flush_first = -1;
+    cut_series(1'b0, 228, tx_first);
+    if (sweep_set != "short") begin
+      cut_series(1'b0, 1728, tx_first);
+      cut_series(1'b0, 739, tx_first);
+    end
+    cut_series(1'b1, 228, flush_first);
+    if (sweep_set != "short") begin
+      cut_series(1'b1, 1728, flush_first);
+      cut_series(1'b1, 739, flush_first);
+    end
+    set_credits(INITIAL_CREDITS);
+    sweeping = 1'b0;
+    drain_all("cut sweep");
+    $display("framer: phase 10 done, %0d cut frames, %0d headers refused", frames_cut, headers_refused);
+
+    final_accounting("after the cut sweep");
+
     $display("framer: %0d frames, %0d bytes freed, %0d credit toggles, peak buffer %0d bytes",
              frames_good, bytes_freed, toggles_sent, peak_occupancy);
     $display("framer: host reads answered in %0d to %0d core cycles", latency_min, latency_max);
@@ -831,7 +1172,7 @@ module tb_beam_framer;
   end
 
   initial begin
-    #20_000_000_000;
+    #40_000_000_000;
     $display("framer: FAIL simulation time limit");
     $display("%0d passed, %0d failed", passed, failed + 1);
     $finish;

@@ -581,9 +581,11 @@ module ingress_tb;
   // restart the link under new transmitter conditions, then pass traffic
   task automatic link_condition(input string label, input real phase_ps, input real skew0_ps,
                                 input real skew1_ps, input real skew2_ps, input real skew3_ps,
-                                input real transition_ps);
+                                input real transition_ps, input int packets = 100);
     real         taken;
     logic [31:0] select;
+    logic [31:0] status;
+    logic [31:0] failures;
     int          good_before;
 
     $display("%s: clock edge %0.0f ps into the bit, skew %0.0f %0.0f %0.0f %0.0f ps, zone %0.0f ps",
@@ -597,14 +599,18 @@ module ingress_tb;
     zone_every_bit = 1'b0;
     wait_lock(label, 1000.0, taken);
     check(taken < 1000.0, {label, ": relock within 1 ms"});
+    host_read(REGISTER_STATUS, status);
+    host_read(REGISTER_ALIGN_FAILURES, failures);
+    if (!status[0])
+      $display("%s: not locked, training phase %0d, %0d alignment failures", label, status[7:4], failures);
     check_taps(label);
     host_read(REGISTER_LANE_SELECT, select);
     $display("%s: lane select %08h", label, select);
     good_before = received_good;
-    send_mixed(100, 0);
+    send_mixed(packets, 0);
     wait_checker();
-    check(received_good - good_before == 100,
-          $sformatf("%s: every packet received (%0d of 100)", label, received_good - good_before));
+    check(received_good - good_before == packets,
+          $sformatf("%s: every packet received (%0d of %0d)", label, received_good - good_before, packets));
     report(label);
   endtask
 
@@ -771,6 +777,17 @@ module ingress_tb;
                    300.0);
     link_condition("lane skew to 7.8 ns, edge at the bit start", 0.0, 1200.0, 7800.0, 0.0, 3900.0,
                    300.0);
+
+`ifndef HQOS_UPSET
+    // Skew just below one word on a clean link, where every lane centres on the same tap. The
+    // upset run leaves these out to save time.
+    link_condition("lane 0 late by 7.5 ns, no jitter", 0.5 * BIT_PS, 7500.0, 0.0, 0.0, 0.0, 0.0, 20);
+    link_condition("lane 0 late by 7.7 ns, no jitter", 0.5 * BIT_PS, 7700.0, 0.0, 0.0, 0.0, 0.0, 20);
+    link_condition("lane 0 late by 7.9 ns, no jitter", 0.5 * BIT_PS, 7900.0, 0.0, 0.0, 0.0, 0.0, 20);
+    link_condition("lane 0 early by 7.7 ns, no jitter", 0.5 * BIT_PS, 0.0, 7700.0, 7700.0, 7700.0, 0.0,
+                   20);
+`endif
+
     link_condition("lane skew to 7.1 ns, edge in mid-bit", 0.5 * BIT_PS, 0.0, 700.0, 3300.0, 7100.0,
                    300.0);
 

@@ -108,7 +108,11 @@ core, sram, tx resets            ref_clk, each   two flops per copy in the desti
 ECLKSYNCB STOP, CLKDIVF RST      ref_clk, cell   registered and voted levels; STOP is resynchronized by
                                                  the cell
 status and lock-loss counts      ref_clk, core   two flops, read by the host as status only
-alarm_n                          ref and core    combined on the way to the pin, no clock
+lock-loss events                 ref_clk, core   bit 0 of each lock-loss count and the lock-lost levels,
+                                                 two flops per copy, change taken per copy, voted
+alarm_n                          pin, ref and    reset_n, the voted ref_clk levels and the register
+                                 core            file's voted alarm combined on the way to the pin, no
+                                                 clock
 ===============================  ==============  =========================================================
 
 Every Gray count changes by at most one step between two samples of the
@@ -154,15 +158,22 @@ soft resets come from the host CONTROL register bits. They are levels, so a
 domain stays in reset until you clear its bit. The register file is reset only
 by core_reset_por, so it keeps running through a core reset.
 
+alarm_n does not wait for the register file. It is driven low by reset_n
+itself, by the ref_clk level of the configuration resets, which is high from
+configuration until the edge step ends, and by the lock-lost level of either
+PLL after configuration. It is therefore low from the first instant after
+configuration and through every board and pll reset.
+
 =================  ===========  ======================================  =========================================================
 Reset              Clock        Cause                                   What it alone does
 =================  ===========  ======================================  =========================================================
 ref_reset_por      ref_clk      configuration                           clears the credit toggle counters of every beam
 tx_reset_por       tx_clk       configuration, until the first tx step  sets the framer's counter store to its reset values,
                                                                         which clears the credit accounting
-pll                ref_clk      PLL_SYS or PLL_SRAM lock lost           raises alarm_n at once, holds every domain but the credit
-                                                                        counters until lock returns, then acts as a core reset;
-                                                                        each loss is counted in the host status
+pll                ref_clk      PLL_SYS or PLL_SRAM lock lost           drives alarm_n low within 3 ref_clk cycles, holds every
+                                                                        domain but the credit counters until lock returns, then
+                                                                        acts as a core reset; each loss is counted in the host
+                                                                        status
 core_reset_por     core_clk     configuration or reset_n, until the     clears the terminal map, the host registers and every
                                     first tx step                       engine's programmed fields; a core reset alone keeps them
 core_reset         core_clk     por, pll, reset_n, host core bit        resets the engines' scheduling state, dispatcher, buffer and

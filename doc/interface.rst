@@ -188,6 +188,89 @@ reset goes on as zero bits for the rest of its length and check sequence,
 and a flush holds the link idle, as the specification gives under Resets. The
 modulator sees a cut frame as a CRC error.
 
+Timing budget
+-------------
+
+Each beam's data and clock leave through two ODDRX2F cells in the same bank,
+clocked by that bank's 150 MHz edge clock and by the 75 MHz tx_clk. The clock
+cell sends the fixed nibble 1, 1, 0, 0, so beam_clock[b] is a data lane like
+beam_data[b] and the two are edge-aligned at the pins. Bit 0 of a nibble
+starts at the rising edge of beam_clock[b], bit 2 at its falling edge, and
+bits 1 and 3 in between. You must sample bit k of a nibble at the rising edge
+plus (k + 0.5) × 3.333 ns, inside the window derived below.
+
+.. list-table::
+   :header-rows: 1
+   :widths: 50 13 13 24
+
+   * - Figure
+     - Minimum (ns)
+     - Maximum (ns)
+     - Source
+   * - Bit time at 300 Mb/s (half a tx_eclk period)
+     - 3.333
+     - 3.333
+     - PLL_SYS setting
+   * - Data transition against the clock edge at the FPGA pins, two ODDRX2F
+       of one bank on one edge clock
+     - −0.16
+     - 0.16
+     - assumed, the aligned GDDRX2 output figure of the ECP5 and ECP5-5G
+       High-Speed I/O Interface technical note (DDR clock to out for
+       transmit interfaces), quoted there at 400 MHz. The data sheet figure
+       for speed grade 8 was not found.
+   * - Edge clock jitter between a clock edge and the bits up to 3.5 bit
+       times after it
+     - −0.10
+     - 0.10
+     - assumed, not found
+   * - Board and connector skew between a beam's data pair and clock pair
+     - −0.10
+     - 0.10
+     - assumed, pairs matched within 15 mm
+
+The three terms add, so each bit is stable at the modulator pins from 0.36 ns
+after its nominal start to 0.36 ns before its nominal end. That leaves a
+window of 2.61 ns centred on the sampling point above. The modulator's setup
+time, hold time and the error of its sampling phase must fit inside it, each
+side taking at most 1.31 ns. For example, a receiver with 0.3 ns of setup,
+0.3 ns of hold and a phase error of ±0.5 ns keeps 0.51 ns on each side.
+
+Beams 4 to 7 in bank 3 need one more condition. Their ODDRX2F run on the bank
+3 edge clock, but their word clock is tx_clk from the divider of bank 2,
+because one divider serves every framer. The data and clock cells of one beam
+still share both clocks, so the pin relation above holds for them unchanged.
+The transfer inside each cell from tx_clk to the edge clock, however, expects
+tx_clk close to the phase that a divider in bank 3 would give.
+
+.. list-table::
+   :header-rows: 1
+   :widths: 64 12 24
+
+   * - Term (bank 3 word clock against the bank 3 edge clock)
+     - ns
+     - Source
+   * - Skew between the bank 2 and bank 3 edge clocks, both from PLL_SYS
+       CLKOS through their own ECLKSYNCB
+     - ±0.3
+     - assumed, not found
+   * - Difference of the tx_clk insertion delay into bank 3 and into bank 2
+     - ±0.5
+     - assumed, not found
+   * - Offset of the word clock that the ODDRX2F transfer tolerates, a quarter
+       of the 6.67 ns edge clock period
+     - ±1.67
+     - assumed, not found
+   * - Margin
+     - 0.87
+     -
+
+If the offset ever reached the limit, the two cells of a beam could take the
+word on different edge clock cycles and the beam's data would slip by two bits
+against its clock. nextpnr does not report this relation, and neither it nor
+the output skew has been checked on a routed design. The top-level testbench's
+ODDRX2F model has no delays, so its modulators see the nominal relation only.
+
 
 Credit returns
 ==============
@@ -294,6 +377,14 @@ are a PLL lock loss, an ingress clock loss, a double error, a cell audit
 mismatch, a FIFO overflow, a credit time-out and a read time-out. A cause
 stays set until you clear it. The cycles in which a clear and a cause meet
 are given under Global and terminal map registers, Collisions.
+
+alarm_n is also low during the por, board and pll resets, whatever the mask,
+because the register file is cleared or has no clock then. It follows reset_n
+low at once and stays low until the sequencer releases the configuration
+resets, and during a pll reset until both PLLs lock again. Only a loss of a
+running ingress clock, as the ingress CLOCK_LOSSES counts it, is an ingress
+clock loss, so a power-up, a link restart and every reset leave that cause
+clear.
 
 Registers
 =========

@@ -72,8 +72,15 @@ STATUS bit        Meaning (driven by the top level)
 1                 PLL_SRAM locked
 2                 ingress clock present
 3                 ingress link aligned
-15:4              reserved, read as the top level drives them
+7:4               PLL_SYS lock losses since configuration, modulo 16
+11:8              PLL_SRAM lock losses since configuration, modulo 16
+15:12             reserved, read as 0
 ================  ======================================================
+
+Bit 2 is set while the ingress clock monitor finds the forwarded clock running
+and has released the receiver, so it is also clear during a link restart and an
+rx reset. Bit 3 is set while the link is locked as well.
+Only configuration clears the lock-loss counts, so a board reset keeps them.
 
 Alarms
 ~~~~~~
@@ -87,18 +94,28 @@ to ALARM_MASK on the host bus in cycle n applies to alarm_n from cycle n + 3.
 ===  ======================  ===================================================
 Bit  Alarm                   Event
 ===  ======================  ===================================================
-0    PLL_SYS lock lost       alarm_event[0] from the top level
-1    PLL_SRAM lock lost      alarm_event[1]
-2    ingress clock lost      alarm_event[2]
-3    FIFO overflow           alarm_event[3], any unit
-4    credit time-out         alarm_event[4], any beam
+0    PLL_SYS lock lost       alarm_event[0]: one cycle for each loss counted in
+                             STATUS bits 7:4, and every cycle in which PLL_SYS
+                             is unlocked after configuration
+1    PLL_SRAM lock lost      alarm_event[1]: the same for PLL_SRAM and STATUS
+                             bits 11:8
+2    ingress clock lost      alarm_event[2]: one cycle for each loss counted in
+                             the ingress CLOCK_LOSSES
+3    FIFO overflow           alarm_event[3]: any framer's FIFO overflow seen
+                             bit
+4    credit time-out         alarm_event[4]: any beam's time-out active bit
 5    cell audit mismatch     alarm_event[5], from the buffer manager
 6    double error            any uncorrectable report to the error log
 7    read time-out           a host read that no unit answered by cycle 40
 ===  ======================  ===================================================
 
-The top level must hold a lock-loss event until the core clock runs again,
-because the register file sees events on core_clk only.
+The register file sees events on core_clk only, and core_clk stops while
+PLL_SYS is unlocked. The reset controller therefore marks each lock loss by a
+change of bit 0 of its count, which holds until the core clock runs again and
+then gives the event cycle. A restart of the ingress link (ingress CONTROL bit
+0), a host rx or core reset and a board reset are not clock losses and raise
+no alarm. An ingress clock that is missing from power-up is shown by STATUS
+bit 2 and raises no alarm, because no loss is counted.
 
 Error log
 ~~~~~~~~~

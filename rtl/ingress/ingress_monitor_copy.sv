@@ -125,7 +125,8 @@ module ingress_monitor_copy (
   end
 
   // A reset keeps keep_taps, so that after a core, PLL, board or host rx reset the link copies keep
-  // the centred lane delays and realign on the training words between frames.
+  // the centred lane delays and realign on the training words between frames. It keeps the loss
+  // toggle too, because every change of the toggle counts as a clock loss.
   always_ff @(posedge clk) begin
     if (reset) begin
       current                <= '0;
@@ -134,6 +135,7 @@ module ingress_monitor_copy (
       current.heartbeat_last <= heartbeat_voted;
       current.command_last   <= command_voted;
       current.keep_taps      <= voted.keep_taps;
+      current.loss_event     <= voted.loss_event;
     end else begin
       current <= next;
     end

@@ -22,6 +22,7 @@ module ingress_receiver #(
   output ingress_pkg::ingress_beat_t  ingress_beat,
   output logic                        link_up,
   output logic                        clock_lost,
+  output logic                        clock_loss,
 
   input  hqos_pkg::host_request_t     host_request,
   output hqos_pkg::host_response_t    host_response
@@ -88,6 +89,7 @@ module ingress_receiver #(
   logic [4:0]  events_core;
   logic        loss_event_ref;
   logic        loss_event_core;
+  logic        loss_event_last;
   logic        present_ref;
   logic        present_core;
 
@@ -348,6 +350,12 @@ module ingress_receiver #(
     .host_response(host_response),
     .command      (command)
   );
+
+  // mark each clock loss for one cycle, as CLOCK_LOSSES counts it
+  always_ff @(posedge core_clk) begin
+    loss_event_last <= loss_event_core;
+    clock_loss      <= loss_event_core != loss_event_last && !core_reset;
+  end
 
   assign link_up    = locked_core && !link_held;
   assign clock_lost = !present_core;

@@ -82,8 +82,9 @@ module gigue_hqos_top (
   logic tx_reset_por, tx_reset_flush, tx_reset;
   logic tx_divider_reset, tx_edge_stop, tx_gearing_reset;
   logic soft_reset_core, soft_reset_rx, soft_reset_tx;
-  logic pll_alarm;
+  logic ref_reset_configuration, pll_alarm;
   logic [7:0] lock_losses;
+  logic [1:0] lock_event;
 
   reset_control resets (
     .ref_clk, .core_clk, .sram_clk, .tx_clk,
@@ -92,7 +93,7 @@ module gigue_hqos_top (
     .ref_reset_por, .ingress_reset, .core_reset_por, .core_reset, .sram_reset,
     .tx_reset_por, .tx_reset_flush, .tx_reset,
     .tx_divider_reset, .tx_edge_stop, .tx_gearing_reset,
-    .pll_alarm, .lock_losses);
+    .ref_reset_configuration, .pll_alarm, .lock_losses, .lock_event);
 
   // beam edge clocks, one per right bank, and the word clock from the bank 2 edge
   ECLKSYNCB tx_edge_upper (.ECLKI(tx_eclk), .STOP(tx_edge_stop), .ECLKO(tx_eclk_upper));
@@ -131,7 +132,7 @@ module gigue_hqos_top (
   logic [3:0]                 rx_delay_move;
   logic                       ingress_valid;
   ingress_pkg::ingress_beat_t ingress_beat;
-  logic                       link_up, clock_lost;
+  logic                       link_up, clock_lost, clock_loss;
 
   ingress_io ingress_pins (
     .rx_clock, .rx_lane,
@@ -144,7 +145,7 @@ module gigue_hqos_top (
     .rx_clk, .rx_nibbles,
     .eclk_stop(rx_edge_stop), .divider_reset(rx_divider_reset),
     .delay_load_n(rx_delay_load_n), .delay_move(rx_delay_move),
-    .dscp_class, .ingress_valid, .ingress_beat, .link_up, .clock_lost,
+    .dscp_class, .ingress_valid, .ingress_beat, .link_up, .clock_lost, .clock_loss,
     .host_request, .host_response(ingress_response));
 
   // buffer and dispatcher
@@ -269,24 +270,24 @@ module gigue_hqos_top (
   logic [host_pkg::ERROR_UNITS-1:0]  error_corrected, error_uncorrected;
   logic [host_pkg::ERROR_UNITS*host_pkg::ERROR_ADDRESS_WIDTH-1:0] error_address;
   logic                              host_alarm_n;
-  logic [12:0]                       status_synced;
+  logic [9:0]                        status_synced;
   logic                              timeout_synced;
 
-  sync_bits #(.WIDTH(13)) status_sync (
+  sync_bits #(.WIDTH(10)) status_sync (
     .clk(core_clk),
-    .async_in({lock_losses, clock_lost, link_up, pll_alarm, pll_sram_lock, pll_system_lock}),
+    .async_in({lock_losses, pll_sram_lock, pll_system_lock}),
     .sync_out(status_synced));
 
   sync_bits #(.WIDTH(1)) timeout_sync (
     .clk(core_clk), .async_in(|credit_timeout), .sync_out(timeout_synced));
 
-  assign status = {3'd0, status_synced};
+  assign status = {4'd0, status_synced[9:2], link_up, !clock_lost, status_synced[1:0]};
 
   always_comb begin
     alarm_event = '0;
-    alarm_event[host_pkg::ALARM_PLL_SYS]        = status_synced[8:5] != '0;
-    alarm_event[host_pkg::ALARM_PLL_SRAM]       = status_synced[12:9] != '0;
-    alarm_event[host_pkg::ALARM_INGRESS_CLOCK]  = status_synced[4];
+    alarm_event[host_pkg::ALARM_PLL_SYS]        = lock_event[0];
+    alarm_event[host_pkg::ALARM_PLL_SRAM]       = lock_event[1];
+    alarm_event[host_pkg::ALARM_INGRESS_CLOCK]  = clock_loss;
     alarm_event[host_pkg::ALARM_FIFO_OVERFLOW]  = |framer_overflow;
     alarm_event[host_pkg::ALARM_CREDIT_TIMEOUT] = timeout_synced;
 
@@ -320,8 +321,11 @@ module gigue_hqos_top (
     .dscp_class, .soft_reset_core, .soft_reset_rx, .soft_reset_tx,
     .alarm_n(host_alarm_n));
 
-  // the register file is held in reset while a PLL is unlocked, so raise the pin directly
-  assign alarm_n = host_alarm_n && !pll_alarm;
+  // drive the pin low in the resets without core_clk
+  // The register file is cleared by por and board resets and has no clock while
+  // PLL_SYS is unlocked, so these causes come from the reset pin and the ref_clk
+  // levels, which hold from configuration on.
+  assign alarm_n = host_alarm_n && reset_n && !ref_reset_configuration && !pll_alarm;
 
   /* verilator lint_on PINCONNECTEMPTY */
 endmodule

@@ -25,8 +25,10 @@ module reset_control (
   output logic tx_edge_stop,
   output logic tx_gearing_reset,
 
+  output logic ref_reset_configuration,
   output logic pll_alarm,
-  output logic [7:0] lock_losses
+  output logic [7:0] lock_losses,
+  output logic [1:0] lock_event
 );
   import reset_pkg::*;
 
@@ -35,7 +37,7 @@ module reset_control (
   reset_state_t  state_a, state_b, state_c, state_voted;
   reset_levels_t levels_a, levels_b, levels_c, levels_voted;
   /* verilator lint_on UNUSEDSIGNAL */
-  logic [6:0]    domain_a, domain_b, domain_c, domain_voted;
+  logic [8:0]    domain_a, domain_b, domain_c, domain_voted;
 
   if (1) begin : sequencer
     reset_control_copy copy_a (
@@ -44,21 +46,21 @@ module reset_control (
       .state_a, .state_b, .state_c, .state(state_a), .levels(levels_a),
       .core_reset(domain_a[0]), .sram_reset(domain_a[1]), .tx_reset_por(domain_a[2]),
       .tx_reset_flush(domain_a[3]), .tx_reset(domain_a[4]), .gearing_reset(domain_a[5]),
-      .core_reset_por(domain_a[6]));
+      .core_reset_por(domain_a[6]), .lock_event(domain_a[8:7]));
     reset_control_copy copy_b (
       .ref_clk, .core_clk, .sram_clk, .tx_clk, .reset_n, .pll_system_lock, .pll_sram_lock,
       .core_request(soft_reset_core), .rx_request(soft_reset_rx), .tx_request(soft_reset_tx),
       .state_a, .state_b, .state_c, .state(state_b), .levels(levels_b),
       .core_reset(domain_b[0]), .sram_reset(domain_b[1]), .tx_reset_por(domain_b[2]),
       .tx_reset_flush(domain_b[3]), .tx_reset(domain_b[4]), .gearing_reset(domain_b[5]),
-      .core_reset_por(domain_b[6]));
+      .core_reset_por(domain_b[6]), .lock_event(domain_b[8:7]));
     reset_control_copy copy_c (
       .ref_clk, .core_clk, .sram_clk, .tx_clk, .reset_n, .pll_system_lock, .pll_sram_lock,
       .core_request(soft_reset_core), .rx_request(soft_reset_rx), .tx_request(soft_reset_tx),
       .state_a, .state_b, .state_c, .state(state_c), .levels(levels_c),
       .core_reset(domain_c[0]), .sram_reset(domain_c[1]), .tx_reset_por(domain_c[2]),
       .tx_reset_flush(domain_c[3]), .tx_reset(domain_c[4]), .gearing_reset(domain_c[5]),
-      .core_reset_por(domain_c[6]));
+      .core_reset_por(domain_c[6]), .lock_event(domain_c[8:7]));
   end
 
   // vote each reset in its own domain
@@ -66,7 +68,7 @@ module reset_control (
     .a(state_a), .b(state_b), .c(state_c), .voted(state_voted));
   tmr_vote #(.WIDTH($bits(reset_levels_t))) levels_vote (
     .a(levels_a), .b(levels_b), .c(levels_c), .voted(levels_voted));
-  tmr_vote #(.WIDTH(7)) domain_vote (
+  tmr_vote #(.WIDTH(9)) domain_vote (
     .a(domain_a), .b(domain_b), .c(domain_c), .voted(domain_voted));
 
   assign ref_reset_por    = levels_voted.ref_por;
@@ -80,7 +82,9 @@ module reset_control (
   assign tx_reset         = domain_voted[4];
   assign tx_gearing_reset = domain_voted[5];
   assign core_reset_por   = domain_voted[6];
+  assign lock_event       = domain_voted[8:7];
 
+  assign ref_reset_configuration = levels_voted.core_por;
   assign pll_alarm   = state_voted.configured && !(state_voted.system_lock && state_voted.sram_lock);
   assign lock_losses = {state_voted.sram_losses, state_voted.system_losses};
 endmodule

@@ -31,7 +31,10 @@ module reset_control_copy
   output logic          tx_reset_por,
   output logic          tx_reset_flush,
   output logic          tx_reset,
-  output logic          gearing_reset
+  output logic          gearing_reset,
+
+  // core_clk lock-loss events, PLL_SRAM in bit 1
+  output logic [1:0]    lock_event
 );
   reset_state_t  voted;
   reset_state_t  next;
@@ -61,9 +64,10 @@ module reset_control_copy
     next.sram_lock   = sram_lock;
 
     // count lock losses after configuration
-    if (voted.configured && voted.system_lock && !system_lock && voted.system_losses != '1)
+    // The counts wrap, so bit 0 flips on every loss and serves as its event toggle.
+    if (voted.configured && voted.system_lock && !system_lock)
       next.system_losses = voted.system_losses + 1'b1;
-    if (voted.configured && voted.sram_lock && !sram_lock && voted.sram_losses != '1)
+    if (voted.configured && voted.sram_lock && !sram_lock)
       next.sram_losses = voted.sram_losses + 1'b1;
 
     case (voted.phase)
@@ -138,4 +142,20 @@ module reset_control_copy
     .clk(tx_clk),
     .async_in({levels_register.tx_por, levels_register.tx_flush, tx_request, levels_register.gearing}),
     .sync_out({tx_reset_por, tx_reset_flush, tx_reset, gearing_reset}));
+
+  // raise a lock-loss event on each loss and while the lock is lost
+  // The toggles hold their new value while core_clk is stopped, so a loss of
+  // PLL_SYS is seen once the core clock runs again.
+  logic [1:0] loss_toggle, loss_toggle_last, lock_lost;
+
+  sync_bits #(.WIDTH(4)) lock_sync (
+    .clk(core_clk),
+    .async_in({current.sram_losses[0], current.system_losses[0],
+               levels_register.sram_lost, levels_register.system_lost}),
+    .sync_out({loss_toggle, lock_lost}));
+
+  always_ff @(posedge core_clk)
+    loss_toggle_last <= loss_toggle;
+
+  assign lock_event = (loss_toggle ^ loss_toggle_last) | lock_lost;
 endmodule

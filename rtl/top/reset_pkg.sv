@@ -38,6 +38,8 @@ package reset_pkg;
     logic divider;
     logic edge_stop;
     logic gearing;
+    logic system_lost;
+    logic sram_lost;
   } reset_levels_t;
 
   /* verilator lint_off UNUSEDSIGNAL */
@@ -53,6 +55,8 @@ package reset_pkg;
     levels.sram      = state.phase < PHASE_TX;
     levels.core      = state.phase < PHASE_CORE;
     levels.ingress   = state.phase < PHASE_RUN || rx_request;
+    levels.system_lost = state.configured && !state.system_lock;
+    levels.sram_lost   = state.configured && !state.sram_lock;
     return levels;
   endfunction
   /* verilator lint_on UNUSEDSIGNAL */

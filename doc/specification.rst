@@ -676,26 +676,31 @@ keeps a current terminal (valid bit and slot) and a search pointer.
 1. If there is no current terminal, the current terminal becomes the first
    active terminal of the group's child bitmap at or after the pointer, and
    its deficit grows by its effective quantum.
-2. If the current terminal has no eligible queue, because each of its
-   queues that holds packets still waits for its link return, its turn
-   ends. Its deficit becomes 0, the pointer becomes current + 1, the current
-   terminal is cleared and the next terminal is picked as in step 1.
-3. The class is chosen (below), which gives the length L.
-4. If deficit ≥ L, the packet is sent and deficit falls by L.
-5. Otherwise the pointer becomes current + 1, the current terminal is
+2. The class is chosen (below), which gives the length L.
+3. If deficit ≥ L, the packet is sent and deficit falls by L.
+4. Otherwise the pointer becomes current + 1, the current terminal is
    cleared, the next terminal is picked as in step 1, and the packet is sent
    from it. That always succeeds because the quantum is at least 2,048,
    above every length.
-6. After a send, the turn ends only if the terminal holds no packets in any
+5. After a send, the turn ends only if the terminal holds no packets in any
    class. Its deficit then becomes 0, the pointer becomes current + 1 and
    the current terminal is cleared. A queue that waits for its link return
    holds packets, so a terminal whose only queue waits stays current.
 
-A current terminal with no eligible queue does not make its group active.
-While no other terminal of the group is active, the group is not chosen and
-the terminal keeps its turn and its deficit, so it goes on from step 3 once
-the link returns. None of these steps changes state unless the packet is
-sent, so a decision stopped by FIFO room changes nothing.
+None of these steps changes state unless the packet is sent, so a decision
+stopped by FIFO room changes nothing.
+
+A current terminal that holds packets but is not active waits for a link
+return. It keeps its turn and its deficit, and its group is not active
+meanwhile, even when other terminals of the group are active, so the beam's
+decisions go to other groups. Once the link returns, the terminal goes on
+from step 2. A terminal with one queue waits after every send, so keeping
+the turn is what keeps the byte shares of the quanta when decisions come
+faster than link returns.
+
+A failed link return that flushes the last packets of a terminal sets its
+deficit to 0. If the terminal is current, its turn ends, the pointer becomes
+current + 1 and the group is active again when another of its terminals is.
 
 The effective quantum is max(quantum, 2,048), with a 16-bit quantum in bytes
 and a 17-bit deficit. When a quantum is added in step 1, the sum saturates at
@@ -712,21 +717,25 @@ robin with a quantum per terminal and class, under the same rules as
 terminals. The terminal keeps a current class (valid bit and class) and the
 class deficit is held in the queue record. The effective quantum is
 max(quantum, 2,048), and adding it saturates at 131,071 as for terminals. A
-class turn ends, with the class deficit set to 0, when its queue empties or
-when the current class still waits for its link return at the terminal's
-next choice among classes 1 to 3. After class 3 the pointer becomes 1, and a
-pointer of 0 counts as 1. Class state changes only when the packet
-is actually sent from that terminal. A tentative choice for a terminal that
-then fails its deficit test changes nothing.
+class turn ends, with the class deficit set to 0, when its queue empties by
+a send or a flush. While the current class waits for its link return, it
+keeps its turn and its deficit, and classes 1 to 3 of that terminal are held
+back, so only class 0 can be sent from the terminal until the link returns.
+After class 3 the pointer becomes 1, and a pointer of 0 counts as 1. Apart
+from a flush, class state changes only when a packet is actually sent from
+that terminal. A tentative choice for a terminal that then fails its
+deficit test changes nothing.
 
 Eligibility and sequence numbers
 --------------------------------
 
 A queue is eligible when its packet count is above zero, its head is known
 (not waiting for a link return) and its terminal is not held by a move. A
-terminal is active in its group's bitmap when it has an eligible queue, and a
-group is active when it has an active terminal. The bitmaps are updated
-bottom up on every change.
+terminal is active, and set in its group's child bitmap, when class 0 is
+eligible, when its current class is eligible, or when it has no current
+class and one of classes 1 to 3 is eligible. A group is active when it has
+an active terminal and its current terminal does not wait (see `Terminal
+choice`_). The bitmaps are updated bottom up on every change.
 
 A dequeue from a queue that still holds packets afterwards sets want_next.
 The queue is then not eligible until the read side returns the next head and
@@ -1354,9 +1363,6 @@ is 196.
    * - Decision with a search and an unlink
      - 23
      - taken as D
-   * - Decision with the clears of a turn end
-     - 27 to 37
-     -
    * - Enqueue (E)
      - 5
      - activation runs beside the next operation

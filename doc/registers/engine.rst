@@ -76,7 +76,9 @@ n       Register         Access  Content                                       R
 1       GROUP_BURST      RW      bits 19:0, bytes                              0
 2       GROUP_TOKENS     R       token bits 36:5, signed, in bytes × 2^11      0
 3       GROUP_TURN       R       bits 7:0 current terminal, bit 8 current      0
-                                 terminal valid, bits 23:16 search pointer
+                                 terminal valid, bit 9 current terminal
+                                 waits for a link return, bits 23:16
+                                 search pointer
 4       GROUP_CHILDREN   R       bits 15:0, one bit per child bitmap word      0
                                  (16 slots each) that holds an active
                                  terminal
@@ -115,7 +117,7 @@ n       Register         Access  Content                                       R
 ======  ===============  ======  ============================================  ===========
 
 A write to PARENT_GROUP is ignored while the terminal holds packets, because
-its bit is then set in its group's child bitmap. You move a terminal with
+its group's child bitmap and turn still count it. You move a terminal with
 packets by a move request. IN_USE and TERMINAL_ID do not change scheduling.
 They are kept with the slot for moves and for the statistics.
 

@@ -142,7 +142,6 @@ struct ClassChoice {
   int class_id = 0;
   int length = 0;
   int passed = -1;
-  int ended = -1;
   uint32_t deficit = 0;
 };
 
@@ -151,7 +150,6 @@ struct Choice {
   bool committed = false;
   int slot = 0;
   int passed = -1;
-  int ended = -1;
   uint32_t deficit = 0;
   ClassChoice class_choice;
 };
@@ -208,6 +206,7 @@ class Model {
   bool queue_eligible(const Terminal &node, int class_id) const;
   bool terminal_active(const Terminal &node) const;
   bool terminal_holds_packets(const Terminal &node) const;
+  bool group_waits(int beam, int group) const;
   bool group_active(int beam, int group) const;
   int error_count() const { return error_count_; }
   const std::string &last_error() const { return last_error_; }

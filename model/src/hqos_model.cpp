@@ -202,9 +202,13 @@ bool Model::queue_eligible(const Terminal &node, int class_id) const {
   return !queue.packets.empty() && !queue.want_next;
 }
 
+// A current class that waits for its link return keeps its turn, so classes 1 to 3 are
+// not eligible until it returns. Class 0 still goes.
 bool Model::terminal_active(const Terminal &node) const {
   if (!node.in_use || node.fenced || node.awaiting) return false;
-  for (int c = 0; c < CLASSES; c++)
+  if (queue_eligible(node, 0)) return true;
+  if (node.class_current_valid) return queue_eligible(node, node.class_current);
+  for (int c = 1; c < CLASSES; c++)
     if (queue_eligible(node, c)) return true;
   return false;
 }
@@ -215,7 +219,18 @@ bool Model::terminal_holds_packets(const Terminal &node) const {
   return false;
 }
 
+// The current terminal keeps its turn while it holds packets but is not active, and its
+// group is not chosen meanwhile.
+bool Model::group_waits(int beam, int group) const {
+  const Beam &state = beams_[beam];
+  const Group &node = state.groups[group];
+  if (!node.current_valid) return false;
+  const Terminal &current = state.terminals[node.current];
+  return terminal_holds_packets(current) && !terminal_active(current);
+}
+
 bool Model::group_active(int beam, int group) const {
+  if (group_waits(beam, group)) return false;
   const Beam &state = beams_[beam];
   for (const Terminal &node : state.terminals)
     if (node.in_use && node.parent == group && terminal_active(node)) return true;
@@ -347,22 +362,15 @@ ClassChoice Model::choose_class(const Terminal &node) const {
   if (node.class_current_valid) {
     int current = node.class_current;
     const Queue &queue = node.queues[current];
-    if (!queue_eligible(node, current)) {
-      // A current class still waiting for its link loses its turn and its deficit, so the
-      // deficit stays below quantum plus one packet.
-      choice.ended = current;
-      start = next_class(current);
-    } else {
-      int length = queue.packets.front().length;
-      if (queue.deficit >= uint32_t(length)) {
-        choice.class_id = current;
-        choice.length = length;
-        choice.deficit = queue.deficit;
-        return choice;
-      }
-      choice.passed = current;
-      start = next_class(current);
+    int length = queue.packets.front().length;
+    if (queue.deficit >= uint32_t(length)) {
+      choice.class_id = current;
+      choice.length = length;
+      choice.deficit = queue.deficit;
+      return choice;
     }
+    choice.passed = current;
+    start = next_class(current);
   }
 
   // Pick the next class and grant its quantum
@@ -382,9 +390,7 @@ ClassChoice Model::choose_class(const Terminal &node) const {
 
 void Model::commit_class(Terminal &node, const ClassChoice &choice) {
   if (choice.class_id == 0) return;
-  if (choice.ended >= 0) node.queues[choice.ended].deficit = 0;
-  int turn_over = choice.ended >= 0 ? choice.ended : choice.passed;
-  if (turn_over >= 0) node.class_pointer = next_class(turn_over);
+  if (choice.passed >= 0) node.class_pointer = next_class(choice.passed);
   node.class_current_valid = true;
   node.class_current = choice.class_id;
   node.queues[choice.class_id].deficit = choice.deficit - uint32_t(choice.length);
@@ -394,10 +400,12 @@ int Model::decide(int beam, bool commit, Decision &decision) {
   if (!valid_beam(beam)) return error("decide: bad beam");
   Beam &state = beams_[beam];
 
-  // Find active groups
+  // Find active groups, leaving out those whose current terminal waits
   bool active[GROUPS] = {};
   for (const Terminal &node : state.terminals)
     if (terminal_active(node)) active[node.parent] = true;
+  for (int g = 0; g < GROUPS; g++)
+    if (group_waits(beam, g)) active[g] = false;
   bool any_active = false;
   bool any_committed = false;
   for (int g = 0; g < GROUPS; g++) {
@@ -425,24 +433,17 @@ int Model::decide(int beam, bool commit, Decision &decision) {
   bool chosen = false;
   if (group.current_valid) {
     const Terminal &node = state.terminals[group.current];
-    if (!node.in_use || node.parent != choice.group || !terminal_holds_packets(node))
-      return error("decide: current terminal not in the group or empty");
-    if (!terminal_active(node)) {
-      // A current terminal still waiting for its links loses its turn and its deficit, so
-      // the other active terminals of the group are not held up.
-      choice.ended = group.current;
-      start = (group.current + 1) % SLOTS;
+    if (!node.in_use || node.parent != choice.group || !terminal_active(node))
+      return error("decide: current terminal not in the group or not active");
+    ClassChoice class_choice = choose_class(node);
+    if (node.deficit >= uint32_t(class_choice.length)) {
+      choice.slot = group.current;
+      choice.deficit = node.deficit;
+      choice.class_choice = class_choice;
+      chosen = true;
     } else {
-      ClassChoice class_choice = choose_class(node);
-      if (node.deficit >= uint32_t(class_choice.length)) {
-        choice.slot = group.current;
-        choice.deficit = node.deficit;
-        choice.class_choice = class_choice;
-        chosen = true;
-      } else {
-        choice.passed = group.current;
-        start = (group.current + 1) % SLOTS;
-      }
+      choice.passed = group.current;
+      start = (group.current + 1) % SLOTS;
     }
   }
 
@@ -476,10 +477,8 @@ int Model::decide(int beam, bool commit, Decision &decision) {
   }
 
   // Commit the terminal
-  if (choice.ended >= 0) state.terminals[choice.ended].deficit = 0;
-  int turn_over = choice.ended >= 0 ? choice.ended : choice.passed;
-  if (turn_over >= 0) {
-    chosen_group.pointer = (turn_over + 1) % SLOTS;
+  if (choice.passed >= 0) {
+    chosen_group.pointer = (choice.passed + 1) % SLOTS;
     chosen_group.current_valid = false;
   }
   Terminal &node = state.terminals[choice.slot];

@@ -193,7 +193,7 @@ TEST(class_drr_quanta) {
   CHECK_EQ(hqos_peek(0, nullptr, nullptr, nullptr), HQOS_IDLE);
 }
 
-TEST(class_turn_ends_while_link_pending) {
+TEST(class_turn_kept_while_link_pending) {
   open_shaper(0);
   hqos_set_terminal(0, 2, 1, 0, 60000);
   hqos_set_class_quantum(0, 2, 1, 10000);
@@ -212,29 +212,36 @@ TEST(class_turn_ends_while_link_pending) {
   CHECK_EQ(sent.class_id, 1);
   CHECK_EQ(class_deficit(0, 2, 1), 8000);
 
-  // A link still pending at the next decision ends the turn with deficit 0
-  sent = decide_one(0);
-  CHECK_EQ(sent.class_id, 2);
-  CHECK_EQ(class_deficit(0, 2, 1), 0);
-  CHECK_EQ(class_deficit(0, 2, 2), 0);
+  // A link still pending keeps the class turn and its deficit, so classes 2 and 3 wait
+  CHECK_EQ(hqos_peek(0, nullptr, nullptr, nullptr), HQOS_IDLE);
+  CHECK_EQ(hqos_active_classes(0, 2), 12);
+  CHECK_EQ(hqos_active_terminals(0, 0, 0), 0);
+  CHECK_EQ(hqos_active_groups(0), 0);
+  CHECK_EQ(class_deficit(0, 2, 1), 8000);
   int current_valid = -1, current = -1, pointer = -1;
   hqos_class_state(0, 2, &current_valid, &current, &pointer);
-  CHECK_EQ(current_valid, 0);
-  CHECK_EQ(pointer, 3);
-  sent = decide_one(0);
-  CHECK_EQ(sent.class_id, 3);
-  CHECK_EQ(hqos_peek(0, nullptr, nullptr, nullptr), HQOS_IDLE);
+  CHECK_EQ(current_valid, 1);
+  CHECK_EQ(current, 1);
+  CHECK_EQ(terminal_deficit(0, 2), 58000);
 
-  // The terminal keeps its turn while class 1 waits: 60000 - 1000 - 1000 - 600 - 400
-  CHECK_EQ(terminal_deficit(0, 2), 57000);
+  // The last class 1 packet ends its turn, then classes 2 and 3 follow
   CHECK_EQ(hqos_link_return(0, 2, 1, &length), HQOS_ACCEPTED);
   sent = decide_one(0);
   CHECK_EQ(sent.class_id, 1);
   CHECK_EQ(class_deficit(0, 2, 1), 0);
+  hqos_class_state(0, 2, &current_valid, &current, &pointer);
+  CHECK_EQ(current_valid, 0);
+  CHECK_EQ(pointer, 2);
+  CHECK_EQ(terminal_deficit(0, 2), 57000);
+  sent = decide_one(0);
+  CHECK_EQ(sent.class_id, 2);
+  sent = decide_one(0);
+  CHECK_EQ(sent.class_id, 3);
+  CHECK_EQ(hqos_peek(0, nullptr, nullptr, nullptr), HQOS_IDLE);
   CHECK_EQ(terminal_deficit(0, 2), 0);
 }
 
-TEST(terminal_turn_ends_while_link_pending) {
+TEST(terminal_turn_kept_while_link_pending) {
   open_shaper(0);
   hqos_set_terminal(0, 0, 1, 0, 4096);
   hqos_set_terminal(0, 1, 1, 0, 0);
@@ -251,28 +258,26 @@ TEST(terminal_turn_ends_while_link_pending) {
   CHECK_EQ(current, 0);
   CHECK_EQ(hqos_active_terminals(0, 0, 0), 2);
 
-  // B = slot 1 is active at the next decision, so A loses its turn and its 3096
-  sent = decide_one(0);
-  CHECK_EQ(sent.slot, 1);
-  CHECK_EQ(terminal_deficit(0, 0), 0);
-  CHECK_EQ(terminal_deficit(0, 1), 1048);
-  hqos_group_state(0, 0, &current_valid, &current, &pointer);
-  CHECK_EQ(current_valid, 1);
-  CHECK_EQ(current, 1);
-  CHECK_EQ(pointer, 1);
+  // B = slot 1 is active, but the group is not chosen until A's link returns
+  CHECK_EQ(hqos_active_groups(0), 0);
+  CHECK_EQ(hqos_peek(0, nullptr, nullptr, nullptr), HQOS_IDLE);
+  CHECK_EQ(terminal_deficit(0, 0), 3096);
+  CHECK_EQ(terminal_deficit(0, 1), 0);
 
-  // Links return in dequeue order, B goes on with 1048, then A starts again from 0
+  // A goes on with 3096 and ends its turn when it is empty, then B takes two turns
   int length = 0;
   CHECK_EQ(hqos_link_return(0, 0, 1, &length), HQOS_ACCEPTED);
-  CHECK_EQ(hqos_link_return(0, 1, 1, &length), HQOS_ACCEPTED);
-  CHECK_EQ(hqos_words_consumed(0, 250), HQOS_ACCEPTED);
-  expect_sequence(0, {{1, 1, 1000}});
-  CHECK_EQ(terminal_deficit(0, 1), 48);
-  expect_sequence(0, {{0, 1, 1000}});
-  CHECK_EQ(terminal_deficit(0, 0), 3096);
+  CHECK_EQ(hqos_words_consumed(0, 125), HQOS_ACCEPTED);
+  expect_sequence(0, {{0, 1, 1000}, {0, 1, 1000}});
+  CHECK_EQ(terminal_deficit(0, 0), 0);
   hqos_group_state(0, 0, &current_valid, &current, &pointer);
-  CHECK_EQ(current, 0);
-  CHECK_EQ(pointer, 2);
+  CHECK_EQ(current_valid, 0);
+  CHECK_EQ(pointer, 1);
+  expect_sequence(0, {{1, 1, 1000}, {1, 1, 1000}});
+  CHECK_EQ(terminal_deficit(0, 1), 48);
+  expect_sequence(0, {{1, 1, 1000}});
+  CHECK_EQ(terminal_deficit(0, 1), 0);
+  CHECK_EQ(hqos_peek(0, nullptr, nullptr, nullptr), HQOS_IDLE);
 }
 
 TEST(waiting_terminal_keeps_turn_while_group_idle) {

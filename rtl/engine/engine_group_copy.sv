@@ -117,11 +117,8 @@ module engine_group_copy
     cell_pointer_t               op_head;
     cell_pointer_t               op_tail;
     logic                        op_failed;
-    logic                        op_ended_valid;
-    logic [SLOT_WIDTH-1:0]       op_ended_slot;
-    logic                        op_class_ended;
-    logic [CLASS_WIDTH-1:0]      op_class_ended_id;
     logic [9:0]                  op_index;
+    logic                        activate_release;
     logic [1:0]                  activate_beam;
     logic [GROUP_WIDTH-1:0]      activate_group;
     logic [SLOT_WIDTH-1:0]       activate_slot;
@@ -404,9 +401,9 @@ module engine_group_copy
     case (voted.step)
       SEQ_INIT:
         host_read_step = voted.init_index[11:2] != '0;
-      SEQ_DEQUEUE_TERMINAL, SEQ_DEQUEUE_TEST, SEQ_CLEAR_CLASS_READ:
+      SEQ_DEQUEUE_TERMINAL, SEQ_DEQUEUE_TEST:
         host_read_step = !host_is_queue;
-      SEQ_DEQUEUE_GROUP, SEQ_DEQUEUE_SEARCH_FIRST, SEQ_DEQUEUE_SEARCH_SECOND, SEQ_CLEAR_TERMINAL_READ:
+      SEQ_DEQUEUE_GROUP, SEQ_DEQUEUE_SEARCH_FIRST, SEQ_DEQUEUE_SEARCH_SECOND:
         host_read_step = !host_is_terminal;
       SEQ_REFRESH_UPDATE, SEQ_ENQUEUE_UPDATE, SEQ_LINK_UPDATE:
         host_read_step = !host_is_group;
@@ -483,7 +480,10 @@ module engine_group_copy
   logic                      want_next;
   logic [CLASSES-1:0]        eligible_after;
   logic [CLASSES-1:0]        backlogged_after;
-  group_step_t               after_commit;
+  logic                      ready_after;
+  logic                      class_kept;
+  logic                      became_ready;
+  logic                      emptied;
   logic                      became_eligible;
   logic [15:0]               bitmap_after;
   logic [37:0]               group_sum;
@@ -571,12 +571,10 @@ module engine_group_copy
     want_next       = 1'b0;
     eligible_after  = '0;
     backlogged_after = '0;
-    if (work.op_class_ended)
-      after_commit = SEQ_CLEAR_CLASS_READ;
-    else if (work.op_ended_valid)
-      after_commit = SEQ_CLEAR_TERMINAL_READ;
-    else
-      after_commit = SEQ_IDLE;
+    ready_after     = 1'b0;
+    class_kept      = 1'b0;
+    became_ready    = 1'b0;
+    emptied         = 1'b0;
     became_eligible = 1'b0;
     bitmap_after    = '0;
     group_sum       = {work.group_work.tokens[36], work.group_work.tokens} + 38'(work.group_work.increment);
@@ -799,8 +797,6 @@ module engine_group_copy
           work_next.double_group  = 1'b0;
           work_next.double_bitmap = 1'b0;
         end
-        work_next.op_ended_valid  = 1'b0;
-        work_next.op_class_ended  = 1'b0;
         next.deciding             = 1'b0;
 
         if (host_read_now) begin
@@ -945,7 +941,11 @@ module engine_group_copy
           work_next.terminal_write_enable  = 1'b1;
           work_next.terminal_write_address = {beam, work.op_slot};
           room_retry_next[beam]            = 1'b1;
-          if (became_eligible && terminal_loaded.eligible == '0) begin
+          became_ready = terminal_ready(terminal.eligible, terminal.class_current_valid, terminal.class_current)
+                       && !terminal_ready(terminal_loaded.eligible, terminal_loaded.class_current_valid,
+                                          terminal_loaded.class_current);
+          if (became_ready) begin
+            work_next.activate_release    = 1'b0;
             work_next.activate_beam       = beam;
             work_next.activate_group      = terminal.parent_group;
             work_next.activate_slot       = work.op_slot;
@@ -983,21 +983,33 @@ module engine_group_copy
               end
               post_flush_next[beam]        = 1'b1;
               post_group_next[beam*4 +: 4] = work.op_group;
+
+              // An emptied terminal gets deficit 0 here and its turn ends in the activation step,
+              // because a waiting current terminal holds its group back.
+              emptied = terminal.backlogged == '0;
+              if (emptied)
+                terminal.deficit = '0;
             end else begin
               queue_entry.record.head        = work.op_head;
               queue_entry.record.head_length = work.op_length;
               terminal.eligible              = terminal.eligible | (4'd1 << work.op_class);
-              if (terminal_loaded.eligible == '0) begin
-                work_next.activate_beam       = beam;
-                work_next.activate_group      = terminal.parent_group;
-                work_next.activate_slot       = work.op_slot;
-                work_next.bitmap_read_address = {beam, terminal.parent_group, work.op_slot[7:4]};
-                work_next.group_read_address  = {beam, terminal.parent_group};
-                next.bitmap_pipe[0]           = 1'b1;
-                next.group_pipe[0]            = 1'b1;
-                next.activation_pending       = 1'b1;
-                next.activation_count         = 2'd3;
-              end
+            end
+
+            // set the active bits once the terminal can send again
+            became_ready = terminal_ready(terminal.eligible, terminal.class_current_valid, terminal.class_current)
+                         && !terminal_ready(terminal_loaded.eligible, terminal_loaded.class_current_valid,
+                                            terminal_loaded.class_current);
+            if (became_ready || emptied) begin
+              work_next.activate_release    = emptied;
+              work_next.activate_beam       = beam;
+              work_next.activate_group      = terminal.parent_group;
+              work_next.activate_slot       = work.op_slot;
+              work_next.bitmap_read_address = {beam, terminal.parent_group, work.op_slot[7:4]};
+              work_next.group_read_address  = {beam, terminal.parent_group};
+              next.bitmap_pipe[0]           = 1'b1;
+              next.group_pipe[0]            = 1'b1;
+              next.activation_pending       = 1'b1;
+              next.activation_count         = 2'd3;
             end
             work_next.queue_work.waiting = queue_entry.waiting;
             work_next.queue_work.record.packets = queue_entry.record.packets;
@@ -1009,6 +1021,7 @@ module engine_group_copy
             work_next.terminal_work.class_current_valid = terminal.class_current_valid;
             work_next.terminal_work.class_pointer = terminal.class_pointer;
             work_next.terminal_work.eligible = terminal.eligible;
+            work_next.terminal_work.deficit = terminal.deficit;
           end
         end
       end
@@ -1141,48 +1154,26 @@ module engine_group_copy
           next.step = SEQ_FAIL;
       end
 
-      // terminal loaded: end a waiting turn, or add the quantum and choose the class
+      // terminal loaded: add the quantum for a new turn and choose the class
       SEQ_DEQUEUE_TERMINAL: begin
-        next.step                     = SEQ_WAIT;
-        work_next.bitmap_read_address = {beam, work.op_group, slot_after[7:4]};
+        next.step = SEQ_WAIT;
         if (load_double)
           next.step = SEQ_FAIL;
-        else if (!work.op_terminal_fresh && terminal.eligible == '0) begin
-          // every queue of the current terminal waits for its link, so its turn ends
-          work_next.op_ended_valid = 1'b1;
-          work_next.op_ended_slot  = work.op_slot;
-          group.pointer            = slot_after;
-          group.current_valid      = 1'b0;
-          work_next.group_work.pointer = group.pointer;
-          work_next.group_work.current_valid = group.current_valid;
-          next.bitmap_pipe[0]      = 1'b1;
-          next.resume              = SEQ_DEQUEUE_SEARCH_FIRST;
-        end else begin
+        else begin
           if (work.op_terminal_fresh)
             terminal.deficit = add_quantum(terminal.deficit, terminal.quantum);
-          work_next.op_class_ended = 1'b0;
           if (terminal.eligible[0]) begin
             work_next.op_class       = 2'd0;
             work_next.op_class_fresh = 1'b0;
-          end else if (terminal.class_current_valid
-                       && (terminal.eligible & (4'd1 << terminal.class_current)) != '0) begin
+          end else if (terminal.class_current_valid) begin
             work_next.op_class       = terminal.class_current;
             work_next.op_class_fresh = 1'b0;
           end else begin
-            if (terminal.class_current_valid) begin
-              // the current class waits for its link, so its turn ends
-              work_next.op_class_ended     = 1'b1;
-              work_next.op_class_ended_id  = terminal.class_current;
-              terminal.class_pointer       = next_class(terminal.class_current);
-              terminal.class_current_valid = 1'b0;
-            end
             class_choice             = class_from(terminal.eligible, terminal.class_pointer);
             work_next.op_class       = class_choice[1:0];
             work_next.op_class_fresh = 1'b1;
           end
           work_next.terminal_work.deficit = terminal.deficit;
-          work_next.terminal_work.class_pointer = terminal.class_pointer;
-          work_next.terminal_work.class_current_valid = terminal.class_current_valid;
           work_next.queue_read_address = {beam, work.op_slot, work_next.op_class};
           next.queue_pipe[0]           = 1'b1;
           next.resume                  = SEQ_DEQUEUE_QUEUE;
@@ -1228,14 +1219,15 @@ module engine_group_copy
           work_next.terminal_work.class_current_valid = terminal.class_current_valid;
           work_next.terminal_work.class_current = terminal.class_current;
           if (terminal.deficit >= DEFICIT_WIDTH'(head_length)) begin
-            next.step = SEQ_DEQUEUE_COMMIT;
-            if ((terminal.eligible & ~(4'd1 << work.op_class)) == '0) begin
+            next.step  = SEQ_DEQUEUE_COMMIT;
+            class_kept = (work.op_class != 2'd0) ? queue_entry.record.packets != PACKET_COUNT_WIDTH'(1)
+                                                 : terminal.class_current_valid;
+            if (!terminal_ready(terminal.eligible & ~(4'd1 << work.op_class), class_kept, terminal.class_current)) begin
               work_next.bitmap_read_address = {beam, work.op_group, work.op_slot[7:4]};
               next.bitmap_pipe[0]           = 1'b1;
             end
           end else begin
             // current terminal out of deficit: drop its class choice, search on
-            work_next.op_class_ended = 1'b0;
             group.pointer            = slot_after;
             group.current_valid      = 1'b0;
             work_next.group_work.pointer = group.pointer;
@@ -1292,14 +1284,18 @@ module engine_group_copy
               end
             end
             terminal.cells = terminal.cells - 16'(head_cells);
+            ready_after    = terminal_ready(terminal.eligible, terminal.class_current_valid, terminal.class_current);
 
+            // a terminal that only waits for its link keeps its turn, and its group waits with it
             if (backlogged_after != '0) begin
               terminal.deficit    = terminal.deficit - DEFICIT_WIDTH'(head_length);
               group.current_valid = 1'b1;
               group.current       = work.op_slot;
+              group.waiting       = !ready_after;
             end else begin
               terminal.deficit    = '0;
               group.current_valid = 1'b0;
+              group.waiting       = 1'b0;
               group.pointer       = slot_after;
             end
 
@@ -1323,6 +1319,7 @@ module engine_group_copy
             work_next.terminal_work.deficit = terminal.deficit;
             work_next.group_work.tokens = group.tokens;
             work_next.group_work.current_valid = group.current_valid;
+            work_next.group_work.waiting = group.waiting;
             work_next.group_work.current = group.current;
             work_next.group_work.pointer = group.pointer;
             work_next.queue_write_enable     = 1'b1;
@@ -1332,8 +1329,8 @@ module engine_group_copy
             work_next.group_write_enable     = 1'b1;
             work_next.group_write_address    = {beam, work.op_group};
 
-            next.step = after_commit;
-            if (eligible_after == '0) begin
+            next.step = SEQ_IDLE;
+            if (!ready_after) begin
               next.resume = SEQ_DEQUEUE_UNLINK;
               next.step   = SEQ_WAIT;
               if (voted.bitmap_pipe[1:0] == 2'b00)
@@ -1358,50 +1355,14 @@ module engine_group_copy
           post_group_next[beam*4 +: 4] = work.op_group;
           if (load_double)
             post_failed_next[beam] = 1'b1;
-          if (group.summary == '0)
+          if (group.summary == '0 || group.waiting)
             post_active_clear_next[beam] = 1'b1;
           work_next.bitmap_write_enable  = !work.double_bitmap;
           work_next.bitmap_write_address = {beam, work.op_group, work.op_slot[7:4]};
           work_next.group_write_enable   = 1'b1;
           work_next.group_write_address  = {beam, work.op_group};
-          next.step                      = after_commit;
+          next.step                      = SEQ_IDLE;
         end
-      end
-
-      // end the turn of a class that waited: its deficit becomes 0
-      SEQ_CLEAR_CLASS_READ: begin
-        work_next.double_queue       = 1'b0;
-        work_next.queue_read_address = {beam, work.op_slot, work.op_class_ended_id};
-        next.queue_pipe[0]           = 1'b1;
-        next.resume                  = SEQ_CLEAR_CLASS_WRITE;
-        next.step                    = SEQ_WAIT;
-      end
-
-      SEQ_CLEAR_CLASS_WRITE: begin
-        queue_entry.record.deficit    = '0;
-        work_next.queue_work.record.deficit = queue_entry.record.deficit;
-        work_next.queue_write_enable  = !work.double_queue;
-        work_next.queue_write_address = {beam, work.op_slot, work.op_class_ended_id};
-        next.step                     = SEQ_IDLE;
-        if (work.op_ended_valid)
-          next.step = SEQ_CLEAR_TERMINAL_READ;
-      end
-
-      // end the turn of a terminal that waited: its deficit becomes 0
-      SEQ_CLEAR_TERMINAL_READ: begin
-        work_next.double_terminal       = 1'b0;
-        work_next.terminal_read_address = {beam, work.op_ended_slot};
-        next.terminal_pipe[0]           = 1'b1;
-        next.resume                     = SEQ_CLEAR_TERMINAL_WRITE;
-        next.step                       = SEQ_WAIT;
-      end
-
-      SEQ_CLEAR_TERMINAL_WRITE: begin
-        terminal.deficit                 = '0;
-        work_next.terminal_work.deficit = terminal.deficit;
-        work_next.terminal_write_enable  = !work.double_terminal;
-        work_next.terminal_write_address = {beam, work.op_ended_slot};
-        next.step                        = SEQ_IDLE;
       end
 
       // a double error stops the group until a core reset
@@ -1428,11 +1389,29 @@ module engine_group_copy
         if (work.double_bitmap || work.double_group)
           post_failed_next[work.activate_beam] = 1'b1;
         else begin
-          group                          = work.group_work;
-          work_next.bitmap_work          = work.bitmap_work | (16'd1 << work.activate_slot[3:0]);
-          group.summary                  = group.summary | (16'd1 << work.activate_slot[7:4]);
-          work_next.group_work.summary = group.summary;
-          post_active_set_next[work.activate_beam] = 1'b1;
+          group = work.group_work;
+          if (work.activate_release) begin
+            // The flushed terminal holds nothing, so its turn ends and its group can be chosen again.
+            if (group.current_valid && group.current == work.activate_slot) begin
+              group.current_valid = 1'b0;
+              group.waiting       = 1'b0;
+              group.pointer       = work.activate_slot + 8'd1;
+              if (group.summary != '0)
+                post_active_set_next[work.activate_beam] = 1'b1;
+            end
+          end else begin
+            // A group whose current terminal waits stays out of the choice until that terminal is ready.
+            work_next.bitmap_work = work.bitmap_work | (16'd1 << work.activate_slot[3:0]);
+            group.summary         = group.summary | (16'd1 << work.activate_slot[7:4]);
+            if (!group.waiting || group.current == work.activate_slot) begin
+              group.waiting = 1'b0;
+              post_active_set_next[work.activate_beam] = 1'b1;
+            end
+          end
+          work_next.group_work.summary       = group.summary;
+          work_next.group_work.current_valid = group.current_valid;
+          work_next.group_work.waiting       = group.waiting;
+          work_next.group_work.pointer       = group.pointer;
           work_next.bitmap_write_enable  = 1'b1;
           work_next.bitmap_write_address = {work.activate_beam, work.activate_group, work.activate_slot[7:4]};
           work_next.group_write_enable   = 1'b1;
@@ -1702,8 +1681,6 @@ module engine_group_copy
       work.double_terminal       <= 1'b0;
       work.double_group          <= 1'b0;
       work.double_bitmap         <= 1'b0;
-      work.op_ended_valid        <= 1'b0;
-      work.op_class_ended        <= 1'b0;
       work.op_terminal_fresh     <= 1'b0;
       work.op_class_fresh        <= 1'b0;
       work.op_committed          <= 1'b0;

@@ -43,7 +43,7 @@ module engine_group_host_fields
       3'd0:    group_field = 32'(group.increment);
       3'd1:    group_field = 32'(group.burst);
       3'd2:    group_field = group.tokens[36:5];
-      3'd3:    group_field = {8'd0, group.pointer, 7'd0, group.current_valid, group.current};
+      3'd3:    group_field = {8'd0, group.pointer, 6'd0, group.waiting, group.current_valid, group.current};
       3'd4:    group_field = 32'(group.summary);
       default: group_field = 32'd0;
     endcase

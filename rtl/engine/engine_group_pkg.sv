@@ -15,7 +15,7 @@ package engine_group_pkg;
   localparam int MAP_DEPTH            = 1024;
   localparam int MAP_ADDRESS_WIDTH    = 10;
   localparam int TERMINAL_DATA_WIDTH  = 126;
-  localparam int GROUP_DATA_WIDTH     = 118;
+  localparam int GROUP_DATA_WIDTH     = 119;
 
   // the clear writes one queue record a cycle
   localparam int INIT_LAST   = 4095;
@@ -25,6 +25,7 @@ package engine_group_pkg;
     logic [27:0]           increment;
     logic [19:0]           burst;
     logic                  current_valid;
+    logic                  waiting;
     logic [SLOT_WIDTH-1:0] current;
     logic [SLOT_WIDTH-1:0] pointer;
     logic [15:0]           summary;
@@ -68,10 +69,6 @@ package engine_group_pkg;
     SEQ_DEQUEUE_COMMIT,
     SEQ_DEQUEUE_UNLINK,
     SEQ_DEQUEUE_UNLINK_WRITE,
-    SEQ_CLEAR_CLASS_READ,
-    SEQ_CLEAR_CLASS_WRITE,
-    SEQ_CLEAR_TERMINAL_READ,
-    SEQ_CLEAR_TERMINAL_WRITE,
     SEQ_FAIL
   } group_step_t;
 

@@ -79,6 +79,17 @@ package engine_pkg;
     return {low[4], low[4] ? low[3:0] : start};
   endfunction
 
+  // A current class that waits for its link return holds classes 1 to 3 back, so only
+  // class 0 can make such a terminal ready.
+  function automatic logic terminal_ready(input logic [3:0] eligible, input logic class_valid,
+                                          input logic [1:0] class_id);
+    if (eligible[0])
+      return 1'b1;
+    if (class_valid)
+      return eligible[class_id];
+    return eligible[3:1] != '0;
+  endfunction
+
   // class after c among 1..3
   function automatic logic [1:0] next_class(input logic [1:0] class_id);
     return (class_id == 2'd3) ? 2'd1 : class_id + 2'd1;

@@ -1246,7 +1246,7 @@ module engine_tb;
                     link_expected_count[k]));
   endtask
 
-  // turns that end while a link return is outstanding
+  // turns kept while a link return is outstanding
   task automatic waiting_turns(input int k);
     int value;
     host_write(k, 0, RATE_MAX);
@@ -1257,15 +1257,24 @@ module engine_tb;
       send(k, 4 + k, 1, 200);
     end
     framer_mode[k] = DRAIN;
-    wait_decisions(k, 3, 2000);
+
+    // class 1 waits with its deficit, so the terminal and its group wait although 4 is active
+    wait_decisions(k, 1, 2000);
     repeat (60) @(negedge clock);
-    check(decision_count[k] == 3, $sformatf("beam %0d %0d decisions before any link returns", beam_of(k), decision_count[k]));
-    check_order(k, "waiting", "3.1 3.2 4.1");
-    expect_read(k, queue_address(q(3 + k, 1), 4), 0, "waiting class 1 deficit");
-    expect_read(k, queue_address(q(3 + k, 2), 4), 1848, "current class 2 deficit");
-    expect_read(k, terminal_address(3 + k, 8), 0, "waiting terminal deficit");
-    expect_read(k, terminal_address(4 + k, 8), 1848, "next terminal deficit");
+    check(decision_count[k] == 1, $sformatf("beam %0d %0d decisions before any link returns", beam_of(k), decision_count[k]));
+    check_order(k, "waiting", "3.1");
+    expect_read(k, queue_address(q(3 + k, 1), 4), 1848, "waiting class 1 deficit");
+    expect_read(k, terminal_address(3 + k, 8), 1848, "waiting terminal deficit");
+    expect_read(k, terminal_address(4 + k, 8), 0, "next terminal deficit");
+    expect_read(k, group_address(0, 3), 'h300 + 3 + k, "GROUP_TURN of the waiting group");
+    host_read(k, 2, value);
+    check(value[15:0] == 0, $sformatf("beam %0d waiting group not active, %h", beam_of(k), value));
+
+    // each turn goes on as its links return and ends when its terminal is empty
     wait_decisions(k, 6, 8000);
+    check_order(k, "waiting", "3.1 3.1 3.2 3.2 4.1 4.1");
+    expect_read(k, terminal_address(3 + k, 8), 0, "emptied terminal deficit");
+    expect_read(k, queue_address(q(3 + k, 2), 4), 0, "emptied class 2 deficit");
     link_delay[k] = 0;
   endtask
 
@@ -1289,8 +1298,12 @@ module engine_tb;
     flip_queue_bit(k, q(12 + k, 0), 9);
     damaged = queue_word(k, q(12 + k, 0));
     reports = 0;
-    framer_mode[k] = DRAIN;
-    repeat (400) begin
+
+    // Let a decision that read the record before the flip give up for room first, or it
+    // commits once the drain starts and writes the flipped bits over.
+    for (int n = 0; n < 440; n++) begin
+      if (n == 40)
+        framer_mode[k] = DRAIN;
       @(negedge clock);
       if (uncorrected_pulse[k] && error_address[12*k +: 12] == {2'd0, 10'(q(12 + k, 0))})
         reports++;
@@ -2080,7 +2093,7 @@ module engine_tb;
     restart();
     each_lane(FLUSH);
 
-    $display("engine_tb: turns ended by waiting queues");
+    $display("engine_tb: turns kept by waiting queues");
     restart();
     each_lane(WAITING);
 

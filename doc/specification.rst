@@ -600,6 +600,26 @@ One queue can hold the whole store (47,662 packets and at most 3,050,368
 bytes), so a queue never overflows and has no limit of its own. The beam's
 maximum and reserve are what bound it.
 
+Reading packets
+---------------
+
+The read side has one read context for each beam, and one that follows the
+links of the packets that the dispatcher drops to free their cells. An idle
+beam context takes its beam's next dequeue and reads the packet one cell at a
+time. A cell read is the cell's data burst
+followed by its link copies, and the next cell is read only when that link
+has returned, because the link holds the next cell's address. The last cell's
+link is read only with want_next. The context is idle again once its
+packet's cells have been freed, which for the last cell is when its read has
+entered the command stream, or with want_next when its link has returned. A
+beam therefore has one packet being read at a time, and a packet of n cells
+costs up to n link round trips before the beam's next dequeue is taken.
+
+The cell reads of all contexts wait for the command arbiter in a queue of two.
+While one read is being granted, the next is already prepared, so the reads of
+different beams follow each other at the grant rate, and a context that waits
+for its link does not hold up the others.
+
 
 Scheduling
 ==========
@@ -1410,6 +1430,18 @@ The figures leave out the remap steps, about 4 cycles in 230 during a
 64-terminal move, and the later peak-rate shaper, which adds one cycle to each
 refresh (7.2 in 230). With both, the 230-cycle case reaches 202.5 cycles,
 above 196.
+
+Read side
+---------
+
+A beam at 200 Mb/s needs a 65-byte packet every 2.6 µs (234 cycles), and the
+packet costs its context two link round trips. With every beam at 200 Mb/s
+and backlogged with 65-byte packets while the whole 1.6 Gb/s of ingress was
+stored, a testbench run measured 102 to 107 cycles from dequeue_ready to the
+release of the packet's cells, and every beam kept its rate within 0.1%. The
+same held with one queue a beam, where the engine waits for each link return
+before its next decision. Every packet length from 64 to 257 bytes that was
+run in the same way kept each beam within 0.21% of its rate.
 
 Links
 -----

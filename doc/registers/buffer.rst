@@ -217,10 +217,10 @@ Command order
 
 The SRAM controller executes one ordered stream of commands, and the commands
 of each unit keep their own order in it. The command arbiter grants one bus
-direction until that direction has had no request for 6 core cycles, or has
+direction until that direction has had no request for 2 core cycles, or has
 carried at least 32 words while the other direction waits. Urgent free-list
 work goes first. A cell read is its data burst followed directly by its link
-copies.
+copies, and the read side holds up to two cell reads for the arbiter.
 
 A source is granted at most every other cycle, except the consecutive words
 of one cell from the write side. dequeue_ready comes at least 4 cycles after

@@ -55,6 +55,13 @@ package buffer_pkg;
   localparam int CONTEXTS      = BEAMS + 1;
   localparam int CONTEXT_WIDTH = 4;
 
+  // cell reads waiting for the command arbiter
+  // A second slot lets the next cell read be decoded while the present one
+  // is granted, so the reads of different contexts follow each other at the
+  // arbiter's grant rate. More slots measured no faster.
+  localparam int REQUEST_SLOTS      = 2;
+  localparam int REQUEST_SLOT_WIDTH = 1;
+
   typedef enum logic [1:0] {
     READ_DATA      = 2'd0,
     READ_LINK_PAIR = 2'd1,
@@ -340,9 +347,10 @@ package buffer_pkg;
     context_phase_t [CONTEXTS-1:0] phase;
     logic [CONTEXTS-1:0]           busy;
     logic [CONTEXTS-1:0]           mask;
-    logic                          request_valid;
-    logic                          request_link_part;
-    logic                          request_has_link;
+    logic [REQUEST_SLOT_WIDTH:0]   request_count;
+    logic [REQUEST_SLOT_WIDTH-1:0] request_head;
+    logic [REQUEST_SLOTS-1:0]      request_link_part;
+    logic [REQUEST_SLOTS-1:0]      request_has_link;
     logic                          free_valid;
     logic                          release_valid;
   } read_state_t;

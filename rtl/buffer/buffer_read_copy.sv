@@ -100,17 +100,52 @@ module buffer_read_copy
   logic [CONTEXT_WIDTH-1:0] execute_entry;
   read_context_t execute_row;
 
-  logic [CONTEXT_WIDTH-1:0] request_requester_held;
+  // cell reads queued for the arbiter, payloads per copy
+  typedef struct packed {
+    cell_pointer_t            pointer;
+    logic [3:0]               words;
+    logic                     link_all;
+    logic                     start;
+    logic                     finish;
+    logic [2:0]               last_bytes;
+    logic [CONTEXT_WIDTH-1:0] requester;
+    logic                     aborting;
+  } request_slot_t;
 
-  // steps already picked that will fill an output register
-  logic request_inflight, free_inflight, release_inflight;
+  request_slot_t [REQUEST_SLOTS-1:0] request_slots;
+  request_slot_t                     request_head_slot, request_new;
+  logic [REQUEST_SLOTS-1:0][CONTEXT_WIDTH-1:0] request_requesters;
+
+  // queue fields as plain vectors, which every simulator can index
+  logic [REQUEST_SLOT_WIDTH:0]   request_count_now, request_count_next;
+  logic [REQUEST_SLOT_WIDTH-1:0] request_head_now, request_head_next, request_tail;
+  logic [REQUEST_SLOTS-1:0]      link_part_now, link_part_next, has_link_now, has_link_next;
+  logic [REQUEST_SLOTS-1:0]      request_queued;
+
+  assign request_count_now = voted.request_count;
+  assign request_head_now  = voted.request_head;
+  assign link_part_now     = voted.request_link_part;
+  assign has_link_now      = voted.request_has_link;
+  assign request_head_slot = request_slots[request_head_now];
+  assign request_tail      = request_head_now + request_count_now[REQUEST_SLOT_WIDTH-1:0];
+
+  // find the queued slots and their contexts
+  for (genvar k = 0; k < REQUEST_SLOTS; k++) begin : slot_fields
+    assign request_requesters[k] = request_slots[k].requester;
+    assign request_queued[k]     = {1'b0, REQUEST_SLOT_WIDTH'(k - int'(request_head_now))} < request_count_now;
+  end
+
+  // steps already picked that will fill an output register or a queue slot
+  logic free_inflight, release_inflight;
+  logic [1:0] request_inflight;
 
   function automatic logic holds(input logic stage_valid, input logic [2:0] stage_kind, input logic [2:0] kind);
     return stage_valid && stage_kind == kind;
   endfunction
 
-  assign request_inflight = holds(pick_stage.valid, pick_stage.kind, STEP_REQUEST) || holds(read_stage.valid, read_stage.kind, STEP_REQUEST)
-                            || holds(decode_stage.valid, decode_stage.kind, STEP_REQUEST);
+  assign request_inflight = 2'(holds(pick_stage.valid, pick_stage.kind, STEP_REQUEST))
+                            + 2'(holds(read_stage.valid, read_stage.kind, STEP_REQUEST))
+                            + 2'(holds(decode_stage.valid, decode_stage.kind, STEP_REQUEST));
   assign free_inflight    = holds(pick_stage.valid, pick_stage.kind, STEP_FREE) || holds(read_stage.valid, read_stage.kind, STEP_FREE)
                             || holds(decode_stage.valid, decode_stage.kind, STEP_FREE);
   assign release_inflight = holds(pick_stage.valid, pick_stage.kind, STEP_RELEASE) || holds(read_stage.valid, read_stage.kind, STEP_RELEASE)
@@ -123,15 +158,19 @@ module buffer_read_copy
   logic [CONTEXT_WIDTH-1:0] result_entry, chosen_entry;
   step_t picked;
 
-  assign request_room = !voted.request_valid && !request_inflight;
+  assign request_room = request_count_now + 3'(request_inflight) < 3'(REQUEST_SLOTS);
   assign free_room    = !voted.free_valid && !free_inflight;
 
   // a cell is freed only after its read has entered the command stream
   logic [CONTEXTS-1:0] request_held;
 
   always_comb
-    for (int c = 0; c < CONTEXTS; c++)
-      request_held[c] = voted.request_valid && request_requester_held == CONTEXT_WIDTH'(c);
+    for (int c = 0; c < CONTEXTS; c++) begin
+      request_held[c] = 1'b0;
+      for (int k = 0; k < REQUEST_SLOTS; k++)
+        request_held[c] = request_held[c]
+                          || (request_queued[k] && request_requesters[k] == CONTEXT_WIDTH'(c));
+    end
   assign release_room = !voted.release_valid && !release_inflight && free_room;
 
   logic [CONTEXTS-1:0] result_match;
@@ -334,10 +373,7 @@ module buffer_read_copy
   end
 
   // output payloads, loaded with their step and held until taken
-  cell_pointer_t               request_pointer_held, free_pointer_held;
-  logic [3:0]                  request_words_held;
-  logic                        request_link_all_held, request_start_held, request_finish_held, request_abort_held;
-  logic [2:0]                  request_last_bytes_held;
+  cell_pointer_t               free_pointer_held;
   logic [BEAM_WIDTH-1:0]       release_beam_held;
   logic [CELL_COUNT_WIDTH-1:0] release_cells_held, release_freed_held;
   logic                        execute_request, execute_free, execute_release;
@@ -346,17 +382,21 @@ module buffer_read_copy
   assign execute_free    = decode_stage.valid && decode_stage.kind == STEP_FREE;
   assign execute_release = decode_stage.valid && decode_stage.kind == STEP_RELEASE;
 
+  // build the cell read of a request step
+  always_comb begin
+    request_new.pointer    = decode_row.current;
+    request_new.words      = decode_stage.aborting ? 4'd0 : cell_words(decode_row.remaining);
+    request_new.link_all   = decode_row.link_all;
+    request_new.start      = decode_row.first;
+    request_new.finish     = !more;
+    request_new.last_bytes = decode_row.length[2:0];
+    request_new.requester  = decode_stage.entry;
+    request_new.aborting   = decode_stage.aborting;
+  end
+
   always_ff @(posedge clk) begin
-    if (execute_request) begin
-      request_pointer_held    <= decode_row.current;
-      request_words_held      <= decode_stage.aborting ? 4'd0 : cell_words(decode_row.remaining);
-      request_link_all_held   <= decode_row.link_all;
-      request_start_held      <= decode_row.first;
-      request_finish_held     <= !more;
-      request_last_bytes_held <= decode_row.length[2:0];
-      request_requester_held  <= decode_stage.entry;
-      request_abort_held      <= decode_stage.aborting;
-    end
+    if (execute_request)
+      request_slots[request_tail] <= request_new;
     if (execute_free)
       free_pointer_held <= decode_row.current;
     if (execute_release) begin
@@ -408,15 +448,27 @@ module buffer_read_copy
     next.phase = phase_next;
 
     // a cell read leaves as its data burst, then its link copies
-    if (execute_request) begin
-      next.request_valid     = 1'b1;
-      next.request_link_part = !has_data || decode_stage.aborting;
-      next.request_has_link  = link_needed && has_data && !decode_stage.aborting;
-    end else if (voted.request_valid && request_grant) begin
-      next.request_link_part = 1'b1;
-      next.request_has_link  = 1'b0;
-      next.request_valid     = voted.request_has_link;
+    request_count_next = request_count_now;
+    request_head_next  = request_head_now;
+    link_part_next     = link_part_now;
+    has_link_next      = has_link_now;
+    if (request_count_now != '0 && request_grant) begin
+      if (!link_part_now[request_head_now] && has_link_now[request_head_now])
+        link_part_next[request_head_now] = 1'b1;
+      else begin
+        request_head_next  = request_head_now + 1'b1;
+        request_count_next = request_count_now - 1'b1;
+      end
     end
+    if (execute_request) begin
+      link_part_next[request_tail] = !has_data || decode_stage.aborting;
+      has_link_next[request_tail]  = link_needed && has_data && !decode_stage.aborting;
+      request_count_next           = request_count_next + 1'b1;
+    end
+    next.request_count     = request_count_next;
+    next.request_head      = request_head_next;
+    next.request_link_part = link_part_next;
+    next.request_has_link  = has_link_next;
 
     if (execute_free)
       next.free_valid = 1'b1;
@@ -440,18 +492,18 @@ module buffer_read_copy
   logic request_valid_local;
 
   always_ff @(posedge clk)
-    request_valid_local <= next.request_valid;
+    request_valid_local <= next.request_count != '0;
 
   assign request_valid      = request_valid_local && !reset;
-  assign request_abort      = request_abort_held;
-  assign request_link_part  = voted.request_link_part;
-  assign request_pointer    = request_pointer_held;
-  assign request_words      = request_words_held;
-  assign request_link_all   = request_link_all_held;
-  assign request_start      = request_start_held;
-  assign request_finish     = request_finish_held;
-  assign request_last_bytes = request_last_bytes_held;
-  assign request_requester  = request_requester_held;
+  assign request_abort      = request_head_slot.aborting;
+  assign request_link_part  = link_part_now[request_head_now];
+  assign request_pointer    = request_head_slot.pointer;
+  assign request_words      = request_head_slot.words;
+  assign request_link_all   = request_head_slot.link_all;
+  assign request_start      = request_head_slot.start;
+  assign request_finish     = request_head_slot.finish;
+  assign request_last_bytes = request_head_slot.last_bytes;
+  assign request_requester  = request_head_slot.requester;
 
   // the cell paths decide on these flags, so they leave from this copy's own registers
   logic free_valid_local, release_valid_local;

@@ -184,9 +184,11 @@ each clock period (3.33 ns a bit). Between frames beam_data[b] carries idle
 
 A packet is sent only when the beam's byte balance covers its length. A
 packet whose data failed its SRAM check is not sent. A frame cut by a tx
-reset goes on as zero bits for the rest of its length and check sequence,
-and a flush holds the link idle, as the specification gives under Resets. The
-modulator sees a cut frame as a CRC error.
+reset goes on as zero bits for the rest of its length and check sequence.
+A flush resets the output gearing, so beam_data[b] and beam_clock[b] stay low
+while it is asserted, and the link then carries idle, as the specification
+gives under Resets. A modulator sees a cut frame as a CRC error, or as no
+frame if the length it decodes is out of range.
 
 Timing budget
 -------------
@@ -282,9 +284,15 @@ reset is the starting level and returns no credit. Toggles are counted
 through every reset except power-on, and the balance they feed is in the
 framer registers.
 
-The modulator must free the full length of every frame whose length field
-it has received, whether or not its CRC is good, and nothing for a frame
-whose length field it has not received whole.
+After a good preamble and start of frame, the modulator must decode the
+length field and take the frame into its buffer if that length lies from 64
+to 2,047, whether or not the CRC is good. It must then free exactly that
+length. It takes nothing for any other length. A cut frame is decoded the
+same way, with every nibble after the cut read as zero, because a muted
+nibble and a nibble that was never sent are both zero at the pins. The
+framer charges each frame the length that such a modulator takes, as the
+specification gives under Resets, so its balance always matches the free
+room of the modulator's buffer.
 
 
 SRAM buses

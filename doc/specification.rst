@@ -262,17 +262,15 @@ and reset plan.
      - host
      - Mutes the rest of the frame being sent, which still runs its full
        length, so its FIFO words are read once. The frame counts as aborted
-       and completed when its check sequence would have ended. It is charged
-       in full if the framer had sent 7 of its 8 header nibbles, and
-       otherwise it is not charged. No packet starts while the reset is
-       asserted, and the other packets stay in the FIFO.
+       and completed when its check sequence would have ended, and it is
+       charged as a cut frame (see below). No packet starts while the reset
+       is asserted, and the other packets stay in the FIFO.
    * - tx b flush
      - tx_clk
      - core
-     - Empties the FIFO and cuts the frame being sent. The frame is charged
-       if its header and 4 payload nibbles had been sent, and otherwise it
-       is not charged. The link then stays idle for 4,096 + 8
-       nibbles (54.7 µs).
+     - Empties the FIFO, resets the output gearing and cuts the frame being
+       sent, which is charged as a cut frame (see below). The link then
+       stays idle for 4,096 + 8 nibbles (54.7 µs).
    * - spi
      - spi_sck
      - spi_cs_n high
@@ -291,12 +289,42 @@ unused target slots are released.
 
 The byte balance of each framer (see `Credit protocol`_) is made of the
 toggle count on ref_clk and the bytes sent on tx_clk. Neither is cleared by a
-run-time reset, so the balance stays in step with the modulator's buffer. A
-frame that is not charged has its length taken off BYTES_SENT and given back
-to the balance, so the balance always equals 64 × (initial credits +
-toggles) minus the bytes of the frames whose length field reached the
-modulator. The two thresholds follow the latency of the output gearing and
-the length decode of the modulator as the testbench models them.
+run-time reset, so the balance stays in step with the modulator's buffer. It
+always equals 64 × (initial credits + toggles) minus the bytes that the
+modulator took for the frames it decoded.
+
+A modulator decodes the length field of a cut frame from the pins with every
+nibble after the cut read as zero, and takes the result if it lies from 64 to
+2,047 (interface, Credit returns). The framer charges a cut frame exactly
+that. The header nibbles go out as 5, 5, 5, D, then L bits 3:0, 7:4 and 10:8,
+then 0. A frame of length L cut with n of its header nibbles on the pins is
+charged as follows.
+
+.. list-table::
+   :header-rows: 1
+   :widths: 30 70
+
+   * - Header nibbles on the pins
+     - Charge
+   * - 0 to 5
+     - 0
+   * - 6
+     - L mod 256 if that is 64 or more, otherwise 0
+   * - 7 or 8
+     - L
+
+A tx reset mutes the nibble of its first tx_clk cycle and every later one, so
+the pins hold the nibbles sent before that cycle. A flush also resets the
+output gearing, which loses the three nibbles in flight, so the pins end four
+nibbles before the nibble of the flush's first cycle. A frame is charged in
+full if a flush cuts it from payload nibble 2 on. When a flush follows a tx
+reset in the same frame within three tx_clk cycles, it cuts the frame earlier
+at the pins, and the smaller charge holds.
+
+The framer charges L when a frame starts. For a cut frame it gives back the
+difference (L, or L minus L mod 256) to the balance and takes it off
+BYTES_SENT in one job, once the frame has passed payload nibble 1 or the
+flush has started.
 
 No port takes a transfer while the logic behind it is in reset.
 
@@ -535,8 +563,18 @@ only if the balance is not negative and at least L, and then one job
 subtracts L from the balance and adds L to the bytes sent, so remainders
 carry over. A write of the initial credits adds 64 × (new − old) to the
 balance in the same job. At every job boundary the balance equals
-64 × (initial credits + toggles applied) − bytes sent, modulo 2\ :sup:`22`.
-The initial credits are programmable, with a default of 64 (4 KB).
+64 × (initial credits + toggles applied) − bytes sent. The initial credits
+are programmable from 0 to 65,535, with a default of 64 (4 KB).
+
+The balance is kept as a signed 23-bit value. It never exceeds
+64 × 65,535 bytes, because the modulator returns credits only for bytes it
+was sent. A packet starts only on a balance that covers it, so at most
+64 × 65,535 bytes ever wait for their credits, and the balance falls no lower
+than −64 × 65,535 bytes. It gets there only when you lower the initial
+credits from 65,535 to 0 with the modulator's buffer full. Both ends fit, so
+every value of INITIAL_CREDITS can be used. CREDITS_RECEIVED and
+BYTES_SENT wrap at 16 and 22 bits, so from the registers the equation above
+holds modulo 2\ :sup:`22`.
 
 
 Buffer
@@ -662,6 +700,18 @@ drop flag, the first two side by side so that together they are the length. The 
 are free, and it reserves them with the decision. The framer returns the words
 it has consumed as a 16-bit Gray-coded running count on tx_clk, which the
 engine synchronizes.
+
+Every packet gives back exactly the room reserved for it, whether it is sent,
+dropped for a data check failure or cut. A packet whose chain breaks inside it
+(see `Errors`_) ends after the last cell that was read with one marker word,
+a finish word marked drop. The low byte of a finish word marked drop gives the
+reserved words that were never written, which for a marker is ceil(L/8) minus
+the words written before it and minus the marker itself. It is zero for a
+packet whose words were all written. The framer steps its write address over
+those words and counts them in the packet's descriptor, which then equals the
+descriptor of the whole packet, so it consumes them as it skips the packet.
+When the beam is idle, both halves of the engine's FIFO_WORDS register are
+equal.
 
 Group committed rate
 --------------------
@@ -1605,10 +1655,11 @@ Errors
        freed.
      - logged with address, alarm
    * - Double error, SRAM link inside a packet
-     - The packet is marked drop and its whole charge is released. Cells
-       beyond the failed link cannot be found and are lost, so the cell
-       audit shows them as a shortfall. If the queue holds more packets, the
-       link return is marked failed as in the next row.
+     - The packet is marked drop, and its whole charge and its whole FIFO
+       room (see `FIFO room`_) are released. Cells beyond the failed link
+       cannot be found and are lost, so the cell audit shows them as a
+       shortfall. If the queue holds more packets, the link return is
+       marked failed as in the next row.
      - logged with address, alarm
    * - Double error, SRAM link to the next packet
      - The link return is marked failed and the engine flushes the queue.

@@ -21,6 +21,10 @@ the shared pool can take the part above the reserve. The shared pool holds
 ``cells - sum(reserve)`` cells, and its use is the sum over beams of the part
 of each charge above that beam's reserve.
 
+The power-on and board resets set every reserve and maximum to its reset
+value. A core reset keeps the values you wrote and clears every charge, so a
+PLL relock needs no reprogramming.
+
 The charge sequencer applies a write in its next slot that no admission,
 release, free or charge transfer needs, so an admission already waiting may
 still be decided with the old value. Lowering a reserve or maximum below the
@@ -133,9 +137,12 @@ Error counters
 A data word read from the SRAM counts once, as corrected or uncorrectable. A
 link read reports at most one error, when it resolves. If two copies agree and
 any copy was bad or disagreed, that is one correction, and a copy with a
-double error inside a read that resolves is not an uncorrectable error. A link
-read that does not resolve is retried over all three copies with no report,
-and only a failed retry counts as uncorrectable.
+double error inside a read that resolves is not an uncorrectable error. All
+three copies are read only after copies 1 and 2 disagreed or failed, so a
+read of all three copies that resolves is always one correction, even when
+every copy reads clean the second time. A link read that does not resolve is
+retried over all three copies with no report, and only a failed retry counts
+as uncorrectable.
 
 .. list-table::
    :header-rows: 1
@@ -156,7 +163,8 @@ and only a failed retry counts as uncorrectable.
        counted here.
    * - 0x52
      - link votes
-     - Link reads counted in 0x50 that copy 3 decided.
+     - Link reads counted in 0x50 that needed copy 3, which is every link
+       read resolved over all three copies.
    * - 0x53
      - chain breaks
      - Link reads that failed their retry, so the packet was cut and marked
@@ -181,6 +189,44 @@ and only a failed retry counts as uncorrectable.
 
 Each count of 0x51, 0x53 and 0x54 also gives an uncorrected pulse and loads
 0x57.
+
+Error log address
+-----------------
+
+Every corrected and every uncorrectable report of the buffer reaches the
+host error log as unit 8, with a buffer-local address. When reports meet in
+one cycle, the address is that of an uncorrectable one. For an SRAM word,
+bit 19 is clear and bits 18:0 hold the word address. A data word gives its
+own address. A link read, a chain break and a free-list break give the
+address of the link's first copy (slot offset 8). For an on-chip RAM, bit 19
+is set, bits 18:16 name the RAM and the low bits give the entry where the
+RAM has one.
+
+.. list-table::
+   :header-rows: 1
+   :widths: 14 50 36
+
+   * - Bits 18:16
+     - RAM
+     - Entry
+   * - 0
+     - free-cell cache
+     - word, bits 9:0
+   * - 1
+     - charge RAM
+     - beam, bits 2:0
+   * - 2
+     - read-bookkeeping FIFO
+     - slot, bits 5:0
+   * - 3
+     - read-context RAM
+     - none, reads 0
+   * - 4
+     - packet-record and descriptor FIFOs
+     - none, reads 0
+   * - 5
+     - command stream
+     - none, reads 0
 
 Cell audit
 ----------

@@ -8,6 +8,7 @@ module buffer_charge
 ) (
   input  logic                  clk,
   input  logic                  reset,
+  input  logic                  power_on_reset,
   input  logic                  admit_valid,
   input  logic [BEAM_WIDTH-1:0] admit_beam,
   input  logic [CELL_COUNT_WIDTH-1:0] admit_cells,
@@ -36,7 +37,8 @@ module buffer_charge
   output logic [15:0]           pending_cells,
   output logic [15:0]           freeing_cells,
   output logic                  corrected_pulse,
-  output logic                  uncorrected_pulse
+  output logic                  uncorrected_pulse,
+  output logic [BEAM_WIDTH-1:0] error_beam
 );
   localparam int W     = $bits(charge_state_t);
   localparam int CHECK = secded_pkg::check_width($bits(charge_word_t) + BEAM_WIDTH);
@@ -68,7 +70,7 @@ module buffer_charge
   assign peers = {state_c, state_b, state_a};
 
   (* keep_hierarchy *) buffer_charge_copy #(.CELL_COUNT(CELL_COUNT)) copy_a (
-    .clk, .reset, .peers, .state(state_a),
+    .clk, .reset, .power_on_reset, .peers, .state(state_a),
     .admit_valid, .admit_beam, .admit_cells, .admit_ready(out_a.admit_ready),
     .result_valid(out_a.result_valid), .result_admitted(out_a.result_admitted),
     .release_valid, .release_beam, .release_cells, .release_ready(out_a.release_ready),
@@ -82,7 +84,7 @@ module buffer_charge
     .freeing_cells(out_a.freeing_cells)
   );
   (* keep_hierarchy *) buffer_charge_copy #(.CELL_COUNT(CELL_COUNT)) copy_b (
-    .clk, .reset, .peers, .state(state_b),
+    .clk, .reset, .power_on_reset, .peers, .state(state_b),
     .admit_valid, .admit_beam, .admit_cells, .admit_ready(out_b.admit_ready),
     .result_valid(out_b.result_valid), .result_admitted(out_b.result_admitted),
     .release_valid, .release_beam, .release_cells, .release_ready(out_b.release_ready),
@@ -96,7 +98,7 @@ module buffer_charge
     .freeing_cells(out_b.freeing_cells)
   );
   (* keep_hierarchy *) buffer_charge_copy #(.CELL_COUNT(CELL_COUNT)) copy_c (
-    .clk, .reset, .peers, .state(state_c),
+    .clk, .reset, .power_on_reset, .peers, .state(state_c),
     .admit_valid, .admit_beam, .admit_cells, .admit_ready(out_c.admit_ready),
     .result_valid(out_c.result_valid), .result_admitted(out_c.result_admitted),
     .release_valid, .release_beam, .release_cells, .release_ready(out_c.release_ready),
@@ -160,6 +162,7 @@ module buffer_charge
   always_ff @(posedge clk) begin
     corrected_pulse   <= out_voted.ram_check && single_error;
     uncorrected_pulse <= out_voted.ram_check && double_error;
+    error_beam        <= raw_beam;
     if (reset) begin
       corrected_pulse   <= 1'b0;
       uncorrected_pulse <= 1'b0;

@@ -10,6 +10,7 @@ module buffer_charge_copy
 ) (
   input  logic                  clk,
   input  logic                  reset,
+  input  logic                  power_on_reset,
   input  logic [3*W-1:0]        peers,
   output logic [W-1:0]          state,
 
@@ -169,11 +170,28 @@ module buffer_charge_copy
 
   // RAM ports, a host read takes the read port in any cycle that no operation needs it
   // the RAM word is registered before its decoder, so it is used a cycle after its address
-  logic host_slot, host_word;
+  logic host_slot, host_word, host_word_early;
+
+  // After a reset the walk reads each beam's word and writes it back with
+  // the charge cleared, keeping the limits unless configuration is reset.
+  // Its read waits for a host read, and its reads and writes are registered
+  // per copy, because they follow the voted walk position. The walk ends a
+  // cycle after its last write, once that word is in the RAM.
+  logic                  walk_read, walk_word, walk_write, walk_done;
+  logic [BEAM_WIDTH-1:0] walk_word_beam, walk_write_beam;
 
   assign host_slot     = voted.read_pending && !voted.stage[FETCH];
-  assign ram_read_beam = voted.stage[FETCH] ? beam : read_beam;
-  assign ram_check     = voted.stage[READ];
+  assign walk_read     = !voted.initialized && !voted.init_beam[BEAM_WIDTH] && !host_slot && !reset;
+  assign ram_read_beam = voted.stage[FETCH] ? beam : walk_read ? voted.init_beam[BEAM_WIDTH-1:0] : read_beam;
+  assign ram_check     = voted.stage[READ] || (walk_word && !voted.restore_defaults);
+
+  always_ff @(posedge clk) begin
+    walk_word       <= walk_read;
+    walk_word_beam  <= voted.init_beam[BEAM_WIDTH-1:0];
+    walk_write      <= walk_word && !reset;
+    walk_write_beam <= walk_word_beam;
+    walk_done       <= walk_write && walk_write_beam == BEAM_WIDTH'(BEAMS - 1) && !reset;
+  end
 
   // start an operation, host reads first because their answer is due
   logic start;
@@ -217,15 +235,22 @@ module buffer_charge_copy
       start = 1'b0;
   end
 
-  always_ff @(posedge clk)
-    host_word <= host_slot && !reset;
+  always_ff @(posedge clk) begin
+    host_word       <= host_slot && !reset;
+    host_word_early <= !voted.initialized;
+  end
+
+  // A read during the walk gives the values that the walk will write.
+  logic early_defaults;
+
+  assign early_defaults = host_word_early && voted.restore_defaults;
 
   always_ff @(posedge clk)
     if (host_word)
       case (read_select)
-        2'd0:    read_value <= ram_word.reserve;
-        2'd1:    read_value <= ram_word.maximum;
-        default: read_value <= ram_word.charge;
+        2'd0:    read_value <= early_defaults ? 16'd2048 : ram_word.reserve;
+        2'd1:    read_value <= early_defaults ? 16'(CELL_COUNT) : ram_word.maximum;
+        default: read_value <= host_word_early ? '0 : ram_word.charge;
       endcase
 
   // operation registers, one stage of arithmetic each
@@ -240,10 +265,10 @@ module buffer_charge_copy
     end
 
     // read the beam's word
-    if (voted.stage[READ]) begin
+    if (voted.stage[READ] || walk_word) begin
       charge  <= ram_word.charge;
-      reserve <= ram_word.reserve;
-      maximum <= ram_word.maximum;
+      reserve <= walk_word && voted.restore_defaults ? 16'd2048 : ram_word.reserve;
+      maximum <= walk_word && voted.restore_defaults ? 16'(CELL_COUNT) : ram_word.maximum;
     end
 
     // three steps of arithmetic, each from registered operands
@@ -281,14 +306,14 @@ module buffer_charge_copy
 
   // RAM write one cycle after the commit, the word is written back for every kind
   always_ff @(posedge clk) begin
-    ram_write              <= (voted.stage[COMMIT] || !voted.initialized) && !reset;
-    ram_write_beam         <= voted.initialized ? beam : voted.init_beam;
+    ram_write              <= (voted.stage[COMMIT] || walk_write) && !reset;
+    ram_write_beam         <= walk_write ? walk_write_beam : beam;
     ram_write_word.maximum <= kind == CHARGE_MAXIMUM ? amount : maximum;
     ram_write_word.reserve <= kind == CHARGE_RESERVE ? amount : reserve;
     ram_write_word.charge  <= admit_kind && !admitted ? charge : (charge_after[17] ? '0 : charge_after[15:0]);
-    if (!voted.initialized) begin
-      ram_write_word.maximum <= 16'(CELL_COUNT);
-      ram_write_word.reserve <= 16'd2048;
+    if (walk_write) begin
+      ram_write_word.maximum <= maximum;
+      ram_write_word.reserve <= reserve;
       ram_write_word.charge  <= '0;
     end
     result_valid    <= voted.stage[COMMIT] && admit_kind && !reset;
@@ -316,11 +341,14 @@ module buffer_charge_copy
   always_comb begin
     next = voted;
 
-    // fill the RAM after reset
-    if (!voted.initialized) begin
+    // walk the RAM after reset, taking each reserve out of the shared pool
+    if (walk_read)
       next.init_beam = voted.init_beam + 1'b1;
-      if (voted.init_beam == 3'(BEAMS - 1))
-        next.initialized = 1'b1;
+    if (walk_write)
+      next.shared_room = voted.shared_room - 18'(reserve);
+    if (walk_done) begin
+      next.initialized      = 1'b1;
+      next.restore_defaults = 1'b0;
     end
 
     // step through the stages
@@ -377,10 +405,14 @@ module buffer_charge_copy
     if (scrub_request)
       next.scrub_pending = 1'b1;
 
-    if (reset) begin
+    // A configuration reset is remembered until its walk has written every
+    // default, so a core reset in the middle of that walk cannot keep an
+    // unwritten word.
+    if (reset || power_on_reset) begin
       next = '0;
-      next.uncharged   = 16'(CELL_COUNT);
-      next.shared_room = 18'(CELL_COUNT) - 18'(BEAMS * 2048);
+      next.uncharged        = 16'(CELL_COUNT);
+      next.shared_room      = 18'(CELL_COUNT);
+      next.restore_defaults = power_on_reset || voted.restore_defaults;
     end
   end
 

@@ -8,6 +8,7 @@ module buffer_manager
 ) (
   input  logic                       core_clk,
   input  logic                       core_reset,
+  input  logic                       core_reset_por,
   input  logic                       sram_clk,
   input  logic                       sram_reset,
 
@@ -107,16 +108,17 @@ module buffer_manager
   cell_pointer_t               free_pointer;
   logic [15:0]                 charge_value, total_charge, free_cells, pending_cells, freeing_cells;
   logic                        charge_corrected, charge_uncorrected;
+  logic [BEAM_WIDTH-1:0]       charge_error_beam;
 
   buffer_charge #(.CELL_COUNT(CELL_COUNT)) charges (
-    .clk(core_clk), .reset(core_reset),
+    .clk(core_clk), .reset(core_reset), .power_on_reset(core_reset_por),
     .admit_valid, .admit_beam, .admit_cells, .admit_ready, .result_valid, .result_admitted,
     .release_valid, .release_beam, .release_cells, .release_ready,
     .free_packet_valid, .free_packet_beam, .free_packet_cells, .free_packet_freed, .free_packet_ready,
     .move_valid(charge_move_valid), .move(charge_move), .move_ready(charge_move_ready),
     .host_request, .allocate_strobe(spare_take), .free_strobe(free_valid && free_ready), .scrub_request,
     .read_value(charge_value), .total_charge, .free_cells, .pending_cells, .freeing_cells,
-    .corrected_pulse(charge_corrected), .uncorrected_pulse(charge_uncorrected)
+    .corrected_pulse(charge_corrected), .uncorrected_pulse(charge_uncorrected), .error_beam(charge_error_beam)
   );
 
   // free cells
@@ -193,8 +195,8 @@ module buffer_manager
   logic [COMMAND_ADDR_WIDTH:0] command_level;
   /* verilator lint_off UNUSEDSIGNAL */
   logic [RETURN_ADDR_WIDTH:0] return_level_sram;
-  logic [TRACK_ADDR_WIDTH-1:0] track_error_address;
   /* verilator lint_on UNUSEDSIGNAL */
+  logic [TRACK_ADDR_WIDTH-1:0] track_error_address;
 
   // the word address is computed a stage ahead of the encoders
   always_ff @(posedge core_clk) begin
@@ -347,13 +349,43 @@ module buffer_manager
     .audit_difference, .audit_passes, .audit_failures
   );
 
+  // An on-chip report has bit 19 set, the RAM in bits 18:16 and the entry
+  // below, where the RAM's owner gives one.
+  function automatic logic [19:0] chip_address(input logic from_cache, input logic from_charge,
+                                                input logic from_track, input logic from_context,
+                                                input logic from_write,
+                                                input logic [CACHE_ADDR_WIDTH-1:0] cache_entry,
+                                                input logic [BEAM_WIDTH-1:0] charge_entry,
+                                                input logic [TRACK_ADDR_WIDTH-1:0] track_entry);
+    if (from_cache)
+      return {1'b1, 3'd0, 16'(cache_entry)};
+    if (from_charge)
+      return {1'b1, 3'd1, 16'(charge_entry)};
+    if (from_track)
+      return {1'b1, 3'd2, 16'(track_entry)};
+    if (from_context)
+      return {1'b1, 3'd3, 16'd0};
+    if (from_write)
+      return {1'b1, 3'd4, 16'd0};
+    return {1'b1, 3'd5, 16'd0};
+  endfunction
+
+  // keep the address of the report that the error log takes, uncorrectable first
   always_ff @(posedge core_clk) begin
     corrected_pulse   <= sram_corrected || chip_corrected;
     uncorrected_pulse <= address_update || chip_uncorrected;
     if (address_update)
       error_address <= {1'b0, address_value};
-    else if (cache_corrected || cache_uncorrected)
-      error_address <= {1'b1, 9'd0, cache_error_address};
+    else if (chip_uncorrected)
+      error_address <= chip_address(cache_uncorrected, charge_uncorrected, track_uncorrected,
+                                    context_uncorrected, write_uncorrected,
+                                    cache_error_address, charge_error_beam, track_error_address);
+    else if (sram_corrected)
+      error_address <= {1'b0, sram_error_address};
+    else if (chip_corrected)
+      error_address <= chip_address(cache_corrected, charge_corrected, track_corrected,
+                                    context_corrected, write_corrected,
+                                    cache_error_address, charge_error_beam, track_error_address);
     if (core_reset) begin
       corrected_pulse   <= 1'b0;
       uncorrected_pulse <= 1'b0;

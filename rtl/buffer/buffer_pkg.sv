@@ -240,7 +240,8 @@ package buffer_pkg;
   // charge accounting feedback state of one copy
   typedef struct packed {
     logic                   initialized;
-    logic [BEAM_WIDTH-1:0]  init_beam;
+    logic                   restore_defaults;
+    logic [BEAM_WIDTH:0]    init_beam;
     logic [5:0]             stage;
     logic [15:0]            uncharged;
     logic [17:0]            shared_room;

@@ -382,9 +382,16 @@ module buffer_read_copy
   assign execute_free    = decode_stage.valid && decode_stage.kind == STEP_FREE;
   assign execute_release = decode_stage.valid && decode_stage.kind == STEP_RELEASE;
 
+  // An abort reads nothing, so its pointer carries the words of the packet's
+  // FIFO room that stay unwritten: all after the cell just read, less the
+  // marker word, which is (remaining - 65) div 8 because remaining > 64.
+  logic [LENGTH_WIDTH-1:0] unwritten_words;
+
+  assign unwritten_words = (decode_row.remaining - 11'd65) >> 3;
+
   // build the cell read of a request step
   always_comb begin
-    request_new.pointer    = decode_row.current;
+    request_new.pointer    = decode_stage.aborting ? cell_pointer_t'(unwritten_words) : decode_row.current;
     request_new.words      = decode_stage.aborting ? 4'd0 : cell_words(decode_row.remaining);
     request_new.link_all   = decode_row.link_all;
     request_new.start      = decode_row.first;

@@ -31,10 +31,12 @@ module buffer_return
     logic                       word_finish;
     logic                       word_drop;
     logic [2:0]                 word_last_bytes;
+    logic [7:0]                 word_unwritten;
     logic                       link_valid;
     logic [REQUESTER_WIDTH-1:0] link_requester;
     link_status_t               link_status;
     logic                       link_voted;
+    logic                       link_first;
     logic [LINK_FIELDS-1:0]     link_fields;
     logic                       data_corrected;
     logic                       data_uncorrected;
@@ -57,9 +59,10 @@ module buffer_return
     .single_error, .double_error, .track_take(out_a.track_take), .word_take(out_a.word_take),
     .word_offset(out_a.word_offset), .word_valid(out_a.word_valid),
     .word_start(out_a.word_start), .word_finish(out_a.word_finish), .word_drop(out_a.word_drop),
-    .word_last_bytes(out_a.word_last_bytes), .link_valid(out_a.link_valid),
+    .word_last_bytes(out_a.word_last_bytes), .word_unwritten(out_a.word_unwritten),
+    .link_valid(out_a.link_valid),
     .link_requester(out_a.link_requester), .link_status(out_a.link_status),
-    .link_voted(out_a.link_voted), .link_fields(out_a.link_fields),
+    .link_voted(out_a.link_voted), .link_first(out_a.link_first), .link_fields(out_a.link_fields),
     .data_corrected(out_a.data_corrected), .data_uncorrected(out_a.data_uncorrected),
     .link_corrected(out_a.link_corrected)
   );
@@ -68,9 +71,10 @@ module buffer_return
     .single_error, .double_error, .track_take(out_b.track_take), .word_take(out_b.word_take),
     .word_offset(out_b.word_offset), .word_valid(out_b.word_valid),
     .word_start(out_b.word_start), .word_finish(out_b.word_finish), .word_drop(out_b.word_drop),
-    .word_last_bytes(out_b.word_last_bytes), .link_valid(out_b.link_valid),
+    .word_last_bytes(out_b.word_last_bytes), .word_unwritten(out_b.word_unwritten),
+    .link_valid(out_b.link_valid),
     .link_requester(out_b.link_requester), .link_status(out_b.link_status),
-    .link_voted(out_b.link_voted), .link_fields(out_b.link_fields),
+    .link_voted(out_b.link_voted), .link_first(out_b.link_first), .link_fields(out_b.link_fields),
     .data_corrected(out_b.data_corrected), .data_uncorrected(out_b.data_uncorrected),
     .link_corrected(out_b.link_corrected)
   );
@@ -79,9 +83,10 @@ module buffer_return
     .single_error, .double_error, .track_take(out_c.track_take), .word_take(out_c.word_take),
     .word_offset(out_c.word_offset), .word_valid(out_c.word_valid),
     .word_start(out_c.word_start), .word_finish(out_c.word_finish), .word_drop(out_c.word_drop),
-    .word_last_bytes(out_c.word_last_bytes), .link_valid(out_c.link_valid),
+    .word_last_bytes(out_c.word_last_bytes), .word_unwritten(out_c.word_unwritten),
+    .link_valid(out_c.link_valid),
     .link_requester(out_c.link_requester), .link_status(out_c.link_status),
-    .link_voted(out_c.link_voted), .link_fields(out_c.link_fields),
+    .link_voted(out_c.link_voted), .link_first(out_c.link_first), .link_fields(out_c.link_fields),
     .data_corrected(out_c.data_corrected), .data_uncorrected(out_c.data_uncorrected),
     .link_corrected(out_c.link_corrected)
   );
@@ -160,6 +165,9 @@ module buffer_return
     fourth_address <= third_address;
   end
 
+  // A finish word marked drop is never sent, so its low byte gives the framer
+  // the packet's FIFO words that were reserved but not written. It is zero
+  // unless the word is an abort marker.
   beam_word_t word_out;
 
   always_comb begin
@@ -169,17 +177,28 @@ module buffer_return
     word_out.drop       = out_voted.word_drop;
     word_out.last_bytes = out_voted.word_last_bytes;
     word_out.data       = word_data;
+    if (out_voted.word_drop)
+      word_out.data[7:0] = out_voted.word_unwritten;
   end
 
   assign beam_word_valid = out_voted.word_valid;
   assign beam_word       = {BEAMS{word_out}};
 
+  // report a link correction at the address of its first copy
+  logic [SRAM_ADDR_WIDTH-1:0] link_address;
+
+  always_ff @(posedge clk)
+    if (out_voted.link_first)
+      link_address <= fourth_address;
+
   // error reports
   always_ff @(posedge clk) begin
     sram_corrected     <= out_voted.data_corrected || out_voted.link_corrected;
     sram_uncorrected   <= out_voted.data_uncorrected;
-    if (out_voted.data_uncorrected)
+    if (out_voted.data_uncorrected || out_voted.data_corrected)
       sram_error_address <= fourth_address;
+    else if (out_voted.link_corrected)
+      sram_error_address <= link_address;
     if (reset) begin
       sram_corrected   <= 1'b0;
       sram_uncorrected <= 1'b0;

@@ -33,10 +33,12 @@ module buffer_return_copy
   output logic                       word_finish,
   output logic                       word_drop,
   output logic [2:0]                 word_last_bytes,
+  output logic [7:0]                 word_unwritten,
   output logic                       link_valid,
   output logic [REQUESTER_WIDTH-1:0] link_requester,
   output link_status_t               link_status,
   output logic                       link_voted,
+  output logic                       link_first,
   output logic [LINK_FIELDS-1:0]     link_fields,
   output logic                       data_corrected,
   output logic                       data_uncorrected,
@@ -148,13 +150,20 @@ module buffer_return_copy
   assign bad     = third_stage.kind == READ_ABORT || double_error || damaged_now[beam];
   assign error_now = (link_error && third_stage.position != 2'd0) || single_error || double_error;
 
+  // A read of all three copies follows only a read in which copies 1 and 2
+  // disagreed or failed, so when it resolves, copy 3 was needed and the link
+  // counts as corrected even if every copy now reads clean.
+  logic all_copies;
+
+  assign all_copies = third_stage.kind == READ_LINK_ALL;
+
   always_comb begin
     voted_now = 1'b0;
     if (third_stage.kind == READ_LINK_PAIR)
       status_now = link_status_t'(pair_agree ? LINK_OK : LINK_NEED_ALL);
     else if (one_three || one_two) begin
       status_now = LINK_OK;
-      voted_now  = !(one_three && two_three);
+      voted_now  = all_copies || !(one_three && two_three);
     end else if (two_three) begin
       status_now = LINK_OK;
       voted_now  = 1'b1;
@@ -169,6 +178,7 @@ module buffer_return_copy
     word_finish      <= third_stage.finish;
     word_last_bytes  <= third_stage.last_bytes;
     word_drop        <= third_stage.finish && bad;
+    word_unwritten   <= third_stage.kind == READ_ABORT ? third_stage.pointer[7:0] : 8'd0;
     data_corrected   <= is_data && third_stage.kind == READ_DATA && single_error && !reset;
     data_uncorrected <= is_data && third_stage.kind == READ_DATA && double_error && !reset;
 
@@ -178,6 +188,7 @@ module buffer_return_copy
     link_requester <= third_stage.requester;
     link_status    <= status_now;
     link_voted     <= voted_now;
+    link_first     <= is_link && third_stage.position == 2'd0 && !reset;
     link_fields    <= two_three && !one_three && !one_two ? copy_two : copy_one;
     link_corrected <= is_link && third_stage.last && status_now == LINK_OK && (error_now || voted_now) && !reset;
   end

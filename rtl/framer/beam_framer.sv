@@ -296,6 +296,7 @@ module beam_framer
   assign control_decoded.invert     = stage_charge || stage_delta || stage_apply || stage_refund_bytes;
   assign control_decoded.credit     = stage_credit;
   assign control_decoded.length     = stage_charge || stage_bytes || stage_refund || stage_refund_bytes;
+  assign control_decoded.upper      = (stage_refund || stage_refund_bytes) && tx_voted_full.refund_upper;
   assign control_decoded.host       = stage_delta || stage_write;
   assign control_decoded.wide       = tx_voted.job == JOB_TIMEOUT_WRITE;
   assign control_decoded.difference = stage_apply;
@@ -309,7 +310,7 @@ module beam_framer
     if (control.credit)
       addend = COUNTER_WIDTH'(CELL_BYTES);
     if (control.length)
-      addend = COUNTER_WIDTH'(length);
+      addend = COUNTER_WIDTH'(control.upper ? {length[LENGTH_WIDTH-1:8], 8'd0} : length);
     if (control.host)
       addend = control.wide ? request_data : COUNTER_WIDTH'(request_data[CREDIT_WIDTH-1:0]);
     if (control.difference)
@@ -329,8 +330,8 @@ module beam_framer
   // give the poll the completed count in Gray code
   assign completed_low_gray = counter_value[DESCRIPTOR_ADDR_WIDTH:0] ^ (counter_value[DESCRIPTOR_ADDR_WIDTH:0] >> 1);
 
-  // The charge goes ahead when the 22-bit balance is not negative and at least
-  // the length, which is the carry into bit 22 of the subtraction.
+  // The charge goes ahead when the 23-bit balance is not negative and at least
+  // the length, which is the carry into bit 23 of the subtraction.
   assign charge_go = !counter_value[BALANCE_WIDTH-1] &&
                      !(sum[BALANCE_WIDTH] ^ counter_value[BALANCE_WIDTH]);
 
@@ -441,20 +442,27 @@ module beam_framer
 
   // watch for writes past the reserved room
   logic [COUNT_WIDTH-1:0]   consumed_at_core;
-  logic [FIFO_ADDR_WIDTH:0] full_gray;
+  /* verilator lint_off UNUSEDSIGNAL */
+  logic [COUNT_WIDTH-1:0]   consumed_binary;
+  /* verilator lint_on UNUSEDSIGNAL */
+  logic [FIFO_ADDR_WIDTH:0] room;
+  logic [7:0]               skipped;
   logic                     full;
   logic                     overflow_seen;
 
   sync_bits #(.WIDTH(COUNT_WIDTH)) consumed_sync (
     .clk(core_clk), .async_in(words_consumed_gray), .sync_out(consumed_at_core));
 
-  // Compare the write count with the consumed count plus 512 in Gray code,
-  // where adding 512 flips the two top bits, so no binary conversion is
-  // needed. The count rises by one word at a time, so the first write past
-  // the room always meets a full FIFO.
-  assign full_gray = {^consumed_at_core[COUNT_WIDTH-1:FIFO_ADDR_WIDTH], consumed_at_core[FIFO_ADDR_WIDTH-1:0]} ^
-                     (FIFO_ADDR_WIDTH + 1)'(3 << (FIFO_ADDR_WIDTH - 1));
-  assign full      = full_gray == (core_voted.write_count ^ (core_voted.write_count >> 1));
+  // A write fills one word and a drop marker also steps over the words it
+  // gives back, so the write is past the room when the words left before a
+  // full FIFO are no more than the words it steps over. The count rises by
+  // at most one packet's room at a time, so the first write past the room
+  // is always caught.
+  assign consumed_binary = from_gray(consumed_at_core);
+  assign room            = consumed_binary[FIFO_ADDR_WIDTH:0] + (FIFO_ADDR_WIDTH + 1)'(FIFO_WORDS) -
+                           core_voted.write_count;
+  assign skipped         = (beam_word.finish && beam_word.drop) ? beam_word.data[7:0] : 8'd0;
+  assign full            = room <= (FIFO_ADDR_WIDTH + 1)'(skipped);
 
   always_ff @(posedge core_clk) begin
     if (core_reset)
@@ -469,15 +477,16 @@ module beam_framer
 
   // answer host reads through a held snapshot, each field cleared where the register is narrower
   logic [31:0] snapshot;
-  logic        take_read, take_high, status_read, short_read, wide_read, balance_read;
+  logic        take_read, take_high, status_read, short_read, wide_read, balance_read, bytes_read;
 
   assign take_read    = write_step && !request_write && stage_read;
   assign take_high    = write_step && !request_write && stage_read_high;
   assign status_read  = request_register == REGISTER_STATUS[3:0];
   assign balance_read = request_register == REGISTER_CREDIT_BALANCE[3:0];
+  assign bytes_read   = request_register == REGISTER_BYTES_SENT[3:0];
   assign wide_read    = request_register == REGISTER_PACKETS_SENT[3:0] ||
                         request_register == REGISTER_CREDIT_TIMEOUT[3:0];
-  assign short_read   = !(balance_read || wide_read || request_register == REGISTER_BYTES_SENT[3:0]);
+  assign short_read   = !(balance_read || wide_read || bytes_read);
 
   always_ff @(posedge tx_clk) begin
     if (take_read) begin
@@ -488,10 +497,11 @@ module beam_framer
         snapshot[STATUS_TIMEOUT_SEEN]   <= timeout_seen;
         snapshot[STATUS_FRAME_ERROR]    <= frame_error;
       end
-      snapshot[BALANCE_WIDTH-1:COUNT_WIDTH] <= short_read ? '0 : counter_value[BALANCE_WIDTH-1:COUNT_WIDTH];
-      snapshot[COUNTER_WIDTH-1:BALANCE_WIDTH] <=
-        wide_read ? counter_value[COUNTER_WIDTH-1:BALANCE_WIDTH] :
-        balance_read ? {2{counter_value[BALANCE_WIDTH-1]}} : '0;
+      snapshot[BYTES_WIDTH-1:COUNT_WIDTH] <= short_read ? '0 : counter_value[BYTES_WIDTH-1:COUNT_WIDTH];
+      snapshot[COUNTER_WIDTH-1:BYTES_WIDTH] <=
+        (wide_read || balance_read) ? counter_value[COUNTER_WIDTH-1:BYTES_WIDTH] : '0;
+      if (balance_read)
+        snapshot[COUNTER_WIDTH-1:BALANCE_WIDTH] <= {(COUNTER_WIDTH - BALANCE_WIDTH){counter_value[BALANCE_WIDTH-1]}};
     end
     if (take_read || take_high)
       snapshot[31:COUNTER_WIDTH] <= take_high ? counter_value[7:0] :

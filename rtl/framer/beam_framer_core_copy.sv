@@ -32,6 +32,7 @@ module beam_framer_core_copy
   logic        acknowledge;
   logic [7:0]  packet_words;
   logic [7:0]  packet_next;
+  logic [7:0]  unwritten;
 
   sync_bits #(.WIDTH(1)) acknowledge_sync (
     .clk(clk), .async_in(acknowledge_toggle), .sync_out(acknowledge));
@@ -52,15 +53,22 @@ module beam_framer_core_copy
     if (beam_word_valid)
       packet_words <= beam_word.start ? 8'd0 : packet_next;
 
+  // A packet cut short ends with a marker word that gives the words of its
+  // reserved room that were never written. The write count steps over them
+  // and the descriptor counts them, so the framer consumes the whole room
+  // when it skips the packet and the engine gets it back.
+  assign unwritten = (beam_word.finish && beam_word.drop) ? beam_word.data[7:0] : 8'd0;
+
   assign descriptor.drop        = beam_word.drop;
-  assign descriptor.whole_words = packet_next;
+  assign descriptor.whole_words = packet_next + unwritten;
   assign descriptor.last_bytes  = beam_word.last_bytes;
 
   always_comb begin
     next = voted;
 
     // count words and close packets
-    next.write_count      = voted.write_count + (FIFO_ADDR_WIDTH + 1)'(beam_word_valid);
+    next.write_count      = voted.write_count + (FIFO_ADDR_WIDTH + 1)'(beam_word_valid) +
+                            (beam_word_valid ? (FIFO_ADDR_WIDTH + 1)'(unwritten) : '0);
     next.descriptor_count = voted.descriptor_count + (DESCRIPTOR_ADDR_WIDTH + 1)'(beam_word_valid && beam_word.finish);
 
     // finish the pending host access

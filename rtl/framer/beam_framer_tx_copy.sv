@@ -64,6 +64,8 @@ module beam_framer_tx_copy
   logic                           finished;
   logic                           charge_taken;
   logic                           idle;
+  logic                           low_byte_taken;
+  logic                           abort_refund, flush_upper;
 
   // Each copy synchronizes its own inputs. A copy that sees a change one cycle
   // late computes one wrong next state, which the other two outvote.
@@ -83,6 +85,21 @@ module beam_framer_tx_copy
   assign finished     = voted.job == JOB_NONE || voted.step == STEP_WRITE;
   assign charge_taken = !reset_abort && idle && !descriptor.drop && go_flag;
 
+  // A modulator reads the length field of a cut frame up to the last nibble
+  // that reached the pins and every later nibble as zero, and takes the result
+  // only from 64 to 2,047 bytes. The top length nibble is always zero, so the
+  // field reads whole once its third nibble is out, and reads as the low byte
+  // (bits 7:6 of the length decide whether that is 64 or more) with two out.
+  assign low_byte_taken = descriptor.whole_words[4:3] != '0;
+
+  // A tx reset mutes the nibble of its first cycle and every later one.
+  assign abort_refund = reset_abort && !voted.aborting && voted.refundable &&
+                        voted.phase == PHASE_HEADER && voted.nibble != 4'd15;
+
+  // A flush also resets the output gearing, which loses the three nibbles
+  // in flight, so the pins end four nibbles before the one the framer is on.
+  assign flush_upper = voted.phase == PHASE_PAYLOAD && voted.nibble == 4'd1 && low_byte_taken;
+
   always_comb begin
     next = voted;
 
@@ -98,7 +115,7 @@ module beam_framer_tx_copy
       PHASE_PAYLOAD: begin
         if (voted.nibble == 4'd0 && voted.words_left != '0)
           next.word_request = 1'b1;
-        if (voted.nibble == 4'd3)
+        if (voted.nibble == 4'd1)
           next.refundable = 1'b0;
         if (voted.words_left == '0 && voted.nibble == {descriptor.last_bytes - 3'd1, 1'b1}) begin
           next.phase  = PHASE_CHECK;
@@ -129,13 +146,13 @@ module beam_framer_tx_copy
         (voted.phase == PHASE_HEADER || voted.phase == PHASE_PAYLOAD || voted.phase == PHASE_CHECK))
       next.aborting = 1'b1;
 
-    // The modulator charges a frame once it has its whole length field. After
-    // a tx reset it still decodes one muted nibble, which is right for header
-    // nibble 15 because that nibble is zero, so a cut before it is refunded.
-    if (reset_abort) begin
-      next.refundable = 1'b0;
-      if (voted.refundable && voted.phase == PHASE_HEADER && voted.nibble != 4'd15)
-        next.refund = 1'b1;
+    // Give back what the modulator will not take of a frame cut in its length
+    // field, the whole length or the part above the low byte. The frame stays
+    // refundable after a tx reset, because a flush in the next three cycles
+    // cuts it earlier at the pins.
+    if (abort_refund) begin
+      next.refund       = 1'b1;
+      next.refund_upper = voted.nibble == 4'd14 && low_byte_taken;
     end
 
     // note events for the counter store
@@ -239,8 +256,9 @@ module beam_framer_tx_copy
 
           JOB_REFUND:
             if (voted.stage == 2'd1) begin
-              next.job    = JOB_NONE;
-              next.refund = 1'b0;
+              next.job          = JOB_NONE;
+              next.refund       = 1'b0;
+              next.refund_upper = 1'b0;
             end
 
           default: next.job = JOB_NONE;
@@ -269,7 +287,7 @@ module beam_framer_tx_copy
         end else if (voted.error_request) begin
           next.job           = JOB_ERROR;
           next.error_request = frame_error_event;
-        end else if (voted.refund && voted.job != JOB_REFUND) begin
+        end else if (voted.refund && !voted.refundable && voted.job != JOB_REFUND) begin
           next.job = JOB_REFUND;
         end else begin
           // poll the credits every second job, the descriptors and scrub between
@@ -308,9 +326,8 @@ module beam_framer_tx_copy
   // refund job in the counter store finish, so no balance update is lost half
   // done. Such a job takes at most 9 cycles, which the flush must outlast. The
   // charge of a frame that the flush stops before it starts is not written.
-  // A flush also resets the output gearing, so the modulator never completes
-  // the five nibbles before it. A frame cut before payload nibble 4 has not
-  // shown its whole length field and is refunded.
+  // A frame that is still refundable gets the larger of the refunds of an
+  // earlier tx reset and of the flush.
   always_comb begin
     flushed                    = next;
     flushed.words_left         = '1;
@@ -318,7 +335,10 @@ module beam_framer_tx_copy
     flushed.nibble             = '0;
     flushed.aborting           = 1'b0;
     flushed.refundable         = 1'b0;
-    flushed.refund             = next.refund || voted.refundable;
+    if (voted.refundable) begin
+      flushed.refund       = 1'b1;
+      flushed.refund_upper = flush_upper && !(next.refund && !next.refund_upper);
+    end
     flushed.waiting            = 1'b0;
     flushed.timing             = 1'b0;
     flushed.word_request       = 1'b0;

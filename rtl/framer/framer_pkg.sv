@@ -25,8 +25,10 @@ package framer_pkg;
   localparam int CREDIT_WIDTH  = 16;
   localparam int TIMEOUT_WIDTH = 24;
 
-  // balance arithmetic is modulo 2^22 bytes and read as signed
-  localparam int BALANCE_WIDTH = 22;
+  // The balance is signed in 23 bits, which holds 64 x 65,535 bytes either
+  // way, so every INITIAL_CREDITS value can be used. BYTES_SENT reads 22 bits.
+  localparam int BALANCE_WIDTH = 23;
+  localparam int BYTES_WIDTH   = 22;
 
   localparam logic [CREDIT_WIDTH-1:0]  DEFAULT_INITIAL_CREDITS = 16'd64;
   localparam logic [TIMEOUT_WIDTH-1:0] DEFAULT_TIMEOUT         = 24'd75000;
@@ -125,6 +127,7 @@ package framer_pkg;
     logic       aborting;
     logic       refundable;
     logic       refund;
+    logic       refund_upper;
     logic       waiting;
     logic       timing;
     logic       word_request;
@@ -161,6 +164,7 @@ package framer_pkg;
     logic invert;
     logic credit;
     logic length;
+    logic upper;
     logic host;
     logic wide;
     logic difference;

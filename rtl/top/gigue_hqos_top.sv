@@ -191,7 +191,7 @@ module gigue_hqos_top (
   assign packet_free.head         = free_request.head;
 
   buffer_manager buffer (
-    .core_clk, .core_reset, .sram_clk, .sram_reset,
+    .core_clk, .core_reset, .core_reset_por, .sram_clk, .sram_reset,
     .ingress_valid, .ingress_beat(buffer_pkg::ingress_beat_t'(ingress_beat)),
     .lookup_valid, .lookup_terminal, .lookup_done, .lookup_mapped, .lookup_beam, .lookup_slot,
     .descriptor_valid, .descriptor, .descriptor_ready,

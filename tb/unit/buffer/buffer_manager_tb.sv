@@ -56,7 +56,7 @@ module buffer_manager_tb;
   logic sram1_ce_n, sram1_we_n, sram1_adv_n, sram1_oe_n;
 
   buffer_manager #(.CELL_COUNT(CELL_COUNT)) dut (
-    .core_clk, .core_reset, .sram_clk, .sram_reset,
+    .core_clk, .core_reset, .core_reset_por(core_reset), .sram_clk, .sram_reset,
     .ingress_valid, .ingress_beat,
     .lookup_valid, .lookup_terminal, .lookup_done, .lookup_mapped, .lookup_beam, .lookup_slot(8'd0),
     .descriptor_valid, .descriptor, .descriptor_ready,

@@ -357,6 +357,10 @@ module tb_beam_framer;
         if (8 * w + b < length)
           word_data[8*b +: 8] = data[8*w + b];
       word.data = word_data;
+
+      // a drop-marked finish word names the unwritten words, none here
+      if (word.drop)
+        word.data[7:0] = 8'd0;
       @(negedge core_clk);
       if (core_reset)
         return;

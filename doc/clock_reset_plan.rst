@@ -174,8 +174,9 @@ pll                ref_clk      PLL_SYS or PLL_SRAM lock lost           drives a
                                                                         domain but the credit counters until lock returns, then
                                                                         acts as a core reset; each loss is counted in the host
                                                                         status
-core_reset_por     core_clk     configuration or reset_n, until the     clears the terminal map, the host registers and every
-                                    first tx step                       engine's programmed fields; a core reset alone keeps them
+core_reset_por     core_clk     configuration or reset_n, until the     clears the terminal map, the host registers, every
+                                    first tx step                       engine's programmed fields and the buffer's reserves and
+                                                                        maximums; a core reset alone keeps them
 core_reset         core_clk     por, pll, reset_n, host core bit        resets the engines' scheduling state, dispatcher, buffer and
                                                                         the framer write side, emptying every queue
 sram_reset         sram_clk     as core, released earlier               stops the SRAM controller and deselects the bus, as
@@ -203,14 +204,13 @@ comes with a core reset, which empties the buffer.
 The tx reset mutes the rest of a cut frame instead of starting the gap at
 once. The modulator cannot see an abort and keeps counting the bytes of the
 length it received, so a new frame must not start before the cut one would
-have ended. The modulator frees the length of every frame whose whole length
-field it has decoded, as the interface requires under Credit returns. The
-framer therefore charges a cut frame only if its length field reached the modulator
-and refunds it otherwise, so no credit is lost. The specification gives the
-thresholds under Clocks and resets, Resets. After a tx reset the output
-gearing still sends one muted nibble, which is right for the last header
-nibble because that nibble is zero. A flush resets the gearing, so the last
-nibbles before it never reach the modulator.
+have ended. The modulator decodes the length field of a cut frame with every
+nibble after the cut read as zero, as the interface requires under Credit
+returns, and the framer charges the frame exactly the length so decoded, so
+no credit is lost. The specification gives the rule under Resets. After a tx
+reset the output gearing still sends one muted nibble. A flush resets the
+gearing, so the last nibbles before it never reach the modulator and data
+and clock stay low.
 
 A credit, initial-credit or refund job that is running when a flush starts
 finishes first, so no balance update is left half done. Such a job takes at

@@ -314,6 +314,11 @@ Turn-end clears after a commit   CLEAR_CLASS reads Q of the ended class at 13 an
                                  its deficit 0 at 17; CLEAR_TERMINAL does the same for T           each
 ================================ ========================================================== ====== ======
 
+The engine group no longer needs the turn-end clears, because a terminal or
+class whose queues wait for a link return now keeps its turn (specification,
+Terminal choice), so the last row and the ending of a turn in the row of a
+current terminal that is not eligible drop out when this design is built.
+
 Enqueue
 -------
 

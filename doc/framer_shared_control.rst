@@ -198,8 +198,10 @@ flags per beam carry this.
    refundable is set in that cycle", "when the refund is applied (rank 3), by tx_reset_por"
 
 A tx reset therefore refunds a frame cut before 7 of its 8 header nibbles have left, and a flush one cut before
-its header and 4 payload nibbles have left, which are the thresholds of today. The refund adds the length field,
-which only a start writes and which a flush keeps.
+its header and 4 payload nibbles have left. These were the thresholds of the framer when this design was written.
+The framer now charges a cut frame the length that a modulator decoding the pins takes (specification, Resets),
+with a partial refund after 6 header nibbles and a 23-bit balance, and this design must take that rule over
+before it is built. The refund adds the length field, which only a start writes and which a flush keeps.
 
 Counter-store jobs
 ~~~~~~~~~~~~~~~~~~

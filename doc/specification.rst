@@ -1445,7 +1445,8 @@ is 196.
 
 A decision that follows an enqueue or link return waits up to 3 cycles for
 its activation to end. Over the 1,685 decisions of the engine group unit
-testbench the mean D was 19.4 cycles.
+testbench the mean D was 19.4 cycles, measured while a turn end still added
+the clear steps that the sequencer no longer has.
 
 .. list-table::
    :header-rows: 1

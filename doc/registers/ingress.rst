@@ -115,11 +115,12 @@ STATUS
      - Meaning
    * - 0
      - locked
-     - The link is framing packets.
+     - The link is framing packets. Reads zero while held is set.
    * - 7:4
      - phase
      - Training phase: 0 load, 1 settle, 2 measure, 3 evaluate, 4 step,
-       5 centre load, 6 centre step, 7 align, 8 verify, 9 locked.
+       5 centre load, 6 centre step, 7 align, 8 verify, 9 locked. Reads zero
+       while held is set.
    * - 8
      - held
      - The clock monitor holds the receiver in reset.
@@ -127,9 +128,12 @@ STATUS
      - clock_present
      - The forwarded clock is present and the edge clock runs.
 
-The phase, LANE_TAPS and LANE_SELECT cross from rx_clk as quasi-static values.
-While training runs, a read can catch a value in mid-change. Once locked is
-set they are stable until the next retrain or restart.
+The lock flag, the phase, LANE_TAPS and LANE_SELECT cross from rx_clk. The
+last three are quasi-static, so while training runs a read can catch a value
+in mid-change. Once locked is set they are stable until the next retrain or
+restart. While held is set, rx_clk may be stopped and the rx_clk side is in
+reset, so locked and phase read zero, and LANE_TAPS and LANE_SELECT keep the
+last values that crossed.
 
 Training and relock
 -------------------
@@ -144,19 +148,25 @@ clean at every tap, is centred at tap 63.
 
 Each delay is moved to the centre of the eye that ends at the lane's first
 unclean tap, with the longest run as the eye width, if that centre is at tap 0
-or above. Otherwise it is moved to the centre of the longest run. Either way
-every tap lies within one bit (80 taps nominal) of tap 0, whatever the phase of
-the forwarded clock within the bit.
+or above. Otherwise it is moved to the centre of the longest run. The tap
+then lies within one bit (80 taps nominal) of tap 0, except where a narrow eye
+is cut at tap 0 and the next eye is taken, which can place it up to about one
+and a half bits above tap 0.
 
 Each lane's bit offset comes from the position of its A nibble. The lane that
 arrives first is the reference, and the others are delayed by at most 4 bits
 against it. The training pattern repeats every 8 bits, so a lane 4 bits after
 the reference shows its A nibble where a lane 4 bits before it would. The
-receiver takes the lane with the larger tap as the later one, which resolves
-any lane skew below one word (8 ns). At a skew of exactly one word the two
-lanes cannot be told apart. No lane then fits as the reference, and training
-starts again. The deskewed words must then alternate A and B for 64 cycles
-before framing starts.
+receiver tells such a pair apart by the order it saw during the sweep. At
+every tap where both lanes of a pair were clean and their A nibbles lay 1 to 3
+bits apart, it notes which lane was later. All taps are equal during the
+sweep, so this is the order of arrival, and a skew below one word (8 ns) shows
+it at some taps unless transition zones cover them. For a pair without such a
+tap the lane with the larger centred tap is taken as the later one, which is
+right for lanes with eyes of the same shape. A skew of exactly one word, or
+within one tap (25 ps) of it on a link without jitter, cannot be resolved. No
+lane then fits as the reference, and training starts again. The deskewed
+words must then alternate A and B for 64 cycles before framing starts.
 
 The sweep needs training words only on the link, so the router must send idle
 words for at least 300 µs after its clock starts and after a restart. Full
@@ -266,5 +276,6 @@ each change of a lane.
 
 The DELAYF model of the unit testbench adds 50 ps ahead of its taps, which
 makes these taps 2 lower than a model without that delay gives.
-Skews from 7.8 ns up to one word were not run.
+The unit testbench also runs lane 0 late by 7.5, 7.7 and 7.9 ns and early by
+7.7 ns on lanes without jitter, with the clock edge in the middle of the bit.
 

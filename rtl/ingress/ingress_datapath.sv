@@ -10,6 +10,7 @@ module ingress_datapath (
   // voted link control
   input  logic [11:0]               control_select,
   input  logic [27:0]               control_taps,
+  input  logic [11:0]               control_order,
   input  logic                      control_locked,
   input  logic [5:0]                control_frame,
   input  logic [1:0]                control_position,
@@ -66,6 +67,11 @@ module ingress_datapath (
   logic [11:0] position;
   logic [3:0]  fits;
   logic [27:0] taps;
+  logic [11:0] order;
+  logic [2:0]  spacing;
+  logic [11:0] pair_spaced;
+  logic [11:0] pair_after;
+  logic [11:0] pair_after_last;
   logic [15:0] later;
   logic [3:0]  fits_delayed;
   logic [11:0] position_delayed;
@@ -106,18 +112,45 @@ module ingress_datapath (
     end
   end
 
-  // compare the taps of every lane pair
+  // flag each lane pair whose second lane is 1 to 3 bits later
+  // A flag is passed on only when it holds in two cycles running, so that a single upset in this
+  // path cannot enter the order that the copies keep.
+  always_comb begin
+    pair_spaced = '0;
+    for (int r = 0; r < 4; r++) begin
+      for (int k = 0; k < 4; k++) begin
+        spacing = position[3*k +: 3] - position[3*r +: 3];
+        if (k > r) begin
+          pair_spaced[pair_index(r, k)] = spacing != '0 && !spacing[2];
+          pair_spaced[pair_index(k, r)] = spacing[2] && spacing[1:0] != '0;
+        end
+      end
+    end
+  end
+
   always_ff @(posedge clk) begin
-    taps <= control_taps;
+    pair_after      <= pair_spaced;
+    pair_after_last <= pair_after;
+  end
+
+  // order every lane pair
+  // Positions repeat every 8 bits, so a lane 4 bits after another looks the same as one 4 bits
+  // before it. The copies keep the order seen in the sweep at equal taps, where such a pair stood
+  // 1 to 3 bits apart at some taps. Where transition zones hid those taps, the lane with the larger
+  // centred tap is taken as the later one, and a pair with equal taps fits no reference.
+  always_ff @(posedge clk) begin
+    taps  <= control_taps;
+    order <= control_order;
     for (int r = 0; r < 4; r++)
       for (int k = 0; k < 4; k++)
-        later[4*r + k] <= taps[7*k +: 7] > taps[7*r +: 7];
+        if (k == r)
+          later[4*r + k] <= 1'b0;
+        else
+          later[4*r + k] <= order[pair_index(r, k)] ||
+                            (!order[pair_index(k, r)] && taps[7*k +: 7] > taps[7*r +: 7]);
   end
 
   // deskew against the first lane
-  // Positions repeat every 8 bits, so a lane 4 bits after the reference looks the same as one 4 bits
-  // before it. With every tap within one bit of tap 0, the later lane of such a pair is the one with
-  // the larger tap, and equal taps mean a skew of a whole word, which fits no reference.
   always_comb begin
     for (int r = 0; r < 4; r++) begin
       fits[r] = 1'b1;
@@ -180,8 +213,9 @@ module ingress_datapath (
   end
 
   // fields in declaration order
-  assign link = {alternating, aligned, candidate, stray, length_words, length_single, length_short,
-                 length_zero, start_of_frame, training, crc_valid, crc_good};
+  assign link = {alternating, pair_after & pair_after_last, aligned, candidate, stray, length_words,
+                 length_single, length_short, length_zero, start_of_frame, training, crc_valid,
+                 crc_good};
 
   // register the control and its word
   // The vote stays out of the packing path, so the packing runs one cycle behind the copies.

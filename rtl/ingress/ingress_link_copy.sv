@@ -40,6 +40,8 @@ module ingress_link_copy (
   logic [27:0] best_lengths;
   logic [27:0] best_starts;
   logic [3:0]  tap_matches;
+  logic [3:0]  lanes_clean;
+  logic [11:0] pairs_clean;
   logic [3:0]  lanes_done;
   logic [3:0]  lanes_moving;
   logic [PHASES-1:0] ended;
@@ -143,6 +145,7 @@ module ingress_link_copy (
     work_next.verify_check             = voted.phase[LINK_VERIFY] &&
                                          voted.count[VERIFY_BIT:VERIFY_SETTLE_BIT] != '0;
     ended = state.working.ending & voted.phase;
+    work_next.order_capture = ended[LINK_MEASURE];
 
     next       = voted;
     next.count = voted.count + 13'd1;
@@ -199,12 +202,24 @@ module ingress_link_copy (
       next.first_unclean = {unclean_new, voted.first_unclean[27:7]};
     end
 
+    // keep the order of each lane pair that was clean at this tap
+    // The clean flags are final in the first evaluate cycle and not yet rotated.
+    lanes_clean = voted.clean;
+    pairs_clean = '0;
+    for (int r = 0; r < 4; r++)
+      for (int k = 0; k < 4; k++)
+        if (k != r)
+          pairs_clean[pair_index(r, k)] = lanes_clean[r] && lanes_clean[k];
+    if (state.working.order_capture)
+      next.arrival_order = voted.arrival_order | (link.order & pairs_clean);
+
     // clear the lane fields for a new sweep
     if (state.working.lane_clear) begin
       next.run_length    = '0;
       next.best_length   = '0;
       next.best_start    = '0;
       next.first_unclean = '1;
+      next.arrival_order = '0;
     end
 
     // step the taps
@@ -219,8 +234,8 @@ module ingress_link_copy (
 
     // return to tap 0 and aim each lane at its centre
     // Take the eye that ends at the first unclean tap if its centre is at tap 0 or above, and
-    // otherwise the longest run. Either way the centre lies within one bit of tap 0, which keeps
-    // the deskew within the range the training words resolve.
+    // otherwise the longest run. The centre lies within one bit of tap 0, or up to about one and a
+    // half bits where a narrow eye is cut at tap 0 and the next eye is taken.
     if (voted.phase[LINK_CENTRE_LOAD]) begin
       next.tap       = '0;
       next.lane_done = '0;
@@ -323,7 +338,7 @@ module ingress_link_copy (
       if (voted.frame[FRAME_HEADER2] && link.length_short)
         next.length_event = ~voted.length_event;
 
-      // Count one more failure for every 33 words of a gap that are neither training words nor a
+      // Count one more failure at every 34th word of a gap that is neither a training word nor a
       // start of frame, because a misaligned lane hides every start of frame and so ends no gap.
       restart = !garbage || ended[LINK_LOCKED];
       if (garbage && ended[LINK_LOCKED])

@@ -251,6 +251,8 @@ module ingress_output (
   end
 
   // answer reads of the ingress region
+  // The lock flag and the phase come from rx_clk, which may have stopped while the receiver is
+  // held, so both read as zero then, as the held receiver has them.
   always_ff @(posedge clk) begin
     host_response <= '0;
     if (host_read) begin
@@ -258,8 +260,9 @@ module ingress_output (
       if (index[7:4] == '0) begin
         case (index[3:0])
           REGISTER_STATUS[3:0]:
-            host_response.read_data <= {22'b0, clock_present, link_held, link_phase,
-                                        3'b0, link_locked};
+            host_response.read_data <= {22'b0, clock_present, link_held,
+                                        link_held ? 4'd0 : link_phase, 3'b0,
+                                        link_locked && !link_held};
           REGISTER_LANE_TAPS[3:0]:
             host_response.read_data <= {1'b0, lane_taps[27:21], 1'b0, lane_taps[20:14],
                                         1'b0, lane_taps[13:7], 1'b0, lane_taps[6:0]};

@@ -23,6 +23,12 @@ package ingress_pkg;
   localparam int QUICK_BIT         = 12;
   localparam int GARBAGE_BIT       = 5;
 
+  // Lane pair vectors hold one bit for each ordered pair of different lanes (r, k), which
+  // pair_index places at 3r + k, less one where k is above r.
+  function automatic int pair_index(input int r, input int k);
+    return 3 * r + (k > r ? k - 1 : k);
+  endfunction
+
   // link phases, one hot
   localparam int PHASES        = 10;
   localparam int LINK_LOAD        = 0;
@@ -56,6 +62,7 @@ package ingress_pkg;
     logic [27:0] best_start;
     logic [27:0] first_unclean;
     logic [3:0]  lane_done;
+    logic [11:0] arrival_order;
     logic [11:0] select;
     logic [FRAMES-1:0] frame;
     logic [9:0]  words_left;
@@ -90,6 +97,7 @@ package ingress_pkg;
     logic        lane_clear;
     logic        lane_rotate;
     logic        evaluate_step;
+    logic        order_capture;
     logic        centre_step;
     logic [6:0]  tap_next;
     logic [3:0]  tap_match;
@@ -110,6 +118,7 @@ package ingress_pkg;
   typedef struct packed {
     logic [PHASES-1:0] phase;
     logic [27:0]       best_start;
+    logic [11:0]       arrival_order;
     logic              load;
     logic [3:0]        move;
     logic [11:0]       select;
@@ -122,8 +131,8 @@ package ingress_pkg;
   } link_output_t;
 
   function automatic link_output_t outputs_of(input link_state_t state);
-    return {state.feedback.phase, state.feedback.best_start, state.working.load,
-            state.working.move, state.feedback.select, state.feedback.frame,
+    return {state.feedback.phase, state.feedback.best_start, state.feedback.arrival_order,
+            state.working.load, state.working.move, state.feedback.select, state.feedback.frame,
             state.feedback.last_word, state.feedback.position, state.working.first_word,
             state.feedback.accept, state.feedback.align_event,
             state.feedback.retrain_event, state.feedback.length_event, state.feedback.gap_event,
@@ -133,6 +142,7 @@ package ingress_pkg;
   // data path flags seen by the link control
   typedef struct packed {
     logic [3:0]  alternating;
+    logic [11:0] order;
     logic        aligned;
     logic [11:0] candidate;
     logic        stray;

@@ -186,6 +186,7 @@ module ingress_receiver #(
     .rx_nibbles    (rx_nibbles),
     .control_select    (control_voted.select),
     .control_taps      (control_voted.best_start),
+    .control_order     (control_voted.arrival_order),
     .control_locked    (control_voted.phase[LINK_LOCKED]),
     .control_frame     (control_voted.frame),
     .control_position  (control_voted.position),

@@ -317,7 +317,8 @@ A tx reset mutes the nibble of its first tx_clk cycle and every later one, so
 the pins hold the nibbles sent before that cycle. A flush also resets the
 output gearing, which loses the three nibbles in flight, so the pins end four
 nibbles before the nibble of the flush's first cycle. A frame is charged in
-full if a flush cuts it from payload nibble 2 on. When a flush follows a tx
+full if a flush cuts it from payload nibble 2 on, counting the payload's
+nibbles from 0. When a flush follows a tx
 reset in the same frame within three tx_clk cycles, it cuts the frame earlier
 at the pins, and the smaller charge holds.
 

@@ -222,12 +222,12 @@ void Bench::step() {
     trace_->dump(uint64_t(time));
 #endif
 
-  // drop frames in progress once a tx reset has reached the pins
+  // end frames in progress once a tx reset has reached the pins
   if (tx_resets_taken != tx_resets_seen_) {
     tx_resets_seen_ = tx_resets_taken;
-    note("tx reset at the beam pins, modulators drop frames in progress");
+    note("tx reset at the beam pins, modulators end frames in progress");
     for (int beam = 0; beam < 8; beam++)
-      modulators_[beam]->resynchronize();
+      modulators_[beam]->resynchronize(time);
   }
 
   // hand beam pin changes to the modulators
@@ -333,8 +333,8 @@ bool Bench::bring_up() {
                              Time end) {
       scoreboard().delivered(beam_index, payload, start, end);
     };
-    modulator.on_bad_frame = [](int beam_index, Time end) {
-      scoreboard().bad_frame(beam_index, end);
+    modulator.on_bad_frame = [](int beam_index, Time end, const std::string &what) {
+      scoreboard().bad_frame(beam_index, end, what);
     };
   }
 

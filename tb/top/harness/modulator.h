@@ -4,6 +4,7 @@
 #define TB_MODULATOR_H
 
 #include <functional>
+#include <string>
 
 #include "common.h"
 
@@ -17,14 +18,14 @@ class Modulator {
   void start(Time time, double drain_mbps, double ppm, int initial_credits);
   void stall(Time from, Time until) { stalls_.push_back({from, until}); }
   void set_ppm(double ppm) { ppm_ = ppm; }
-  // the framer was reset: drop any frame in progress and hunt again
-  void resynchronize();
+  // a tx reset or flush has reached the pins: end the cut frame and hunt again
+  void resynchronize(Time time);
 
   // called after every evaluation in which the beam pins changed
   void observe(Time time, int clock, int data);
 
   std::function<void(int beam, std::vector<uint8_t> &payload, Time start, Time end)> on_packet;
-  std::function<void(int beam, Time end)> on_bad_frame;
+  std::function<void(int beam, Time end, const std::string &what)> on_bad_frame;
 
   uint64_t frames = 0;
   uint64_t crc_errors = 0;
@@ -36,8 +37,11 @@ class Modulator {
   int64_t most_buffered = 0;
 
  private:
+  void complete_nibble(Time time);
+  void end_cut_frame();
   void nibble(Time time, int value);
   void byte(Time time, uint8_t value);
+  void take(int length);
   void finish_frame(Time time);
   void tick(Time time);
   bool stalled(Time time) const;
@@ -57,7 +61,9 @@ class Modulator {
   // pin history since the last rising clock edge
   int last_clock_ = 0;
   int last_data_ = 0;
-  Time last_rise_ = -1;
+  bool nibble_open_ = false;
+  bool cut_pending_ = false;
+  Time last_rise_ = 0;
   int level_at_rise_ = 0;
   std::vector<std::pair<Time, int>> changes_;
 

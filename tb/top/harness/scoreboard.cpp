@@ -149,12 +149,12 @@ void Scoreboard::accept(int beam, std::vector<uint8_t> &payload, Time start, Tim
   beam_bytes_[beam] += tag.length;
 }
 
-void Scoreboard::bad_frame(int beam, Time) {
+void Scoreboard::bad_frame(int beam, Time, const std::string &what) {
   if (bad_allowance_[beam] > 0) {
     bad_allowance_[beam]--;
     return;
   }
-  problem("bad beam CRC", format("beam %d: frame with a bad CRC", beam));
+  problem("bad beam " + what, format("beam %d: frame with a bad %s", beam, what.c_str()));
 }
 
 void Scoreboard::stop_serving(int beam, int slot, int class_id) {

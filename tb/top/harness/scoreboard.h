@@ -57,7 +57,7 @@ class Scoreboard {
 
   // beam side
   void delivered(int beam, std::vector<uint8_t> &payload, Time start, Time end);
-  void bad_frame(int beam, Time end);
+  void bad_frame(int beam, Time end, const std::string &what);
   void allow_bad_frames(int beam, int count) { bad_allowance_[beam] += count; }
 
   // engine events in core cycles, in the order the sequencer takes them

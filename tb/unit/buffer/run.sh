@@ -83,7 +83,16 @@ case "$mode" in
     icarus_status=0
     wait $verilator_job || verilator_status=$?
     cat $out/verilator_mode.out
+
+    # a Verilator failure decides the bench, so stop Icarus rather than wait for it
+    if [ "$verilator_status" -ne 0 ]; then
+      pkill -P $icarus_job || true
+      kill $icarus_job 2> /dev/null || true
+      wait $icarus_job || true
+      echo "icarus: stopped, because the verilator run failed"
+      exit 1
+    fi
     wait $icarus_job || icarus_status=$?
     cat $out/icarus_mode.out
-    [ "$verilator_status" -eq 0 ] && [ "$icarus_status" -eq 0 ] ;;
+    [ "$icarus_status" -eq 0 ] ;;
 esac

@@ -48,3 +48,22 @@ of f2aafa3 (the third round of unit cuts), four cases side by side. All four pas
 Line coverage over the 30 short cases on the same build is 3,720 of 4,020 RTL lines (92.5%, target 90%),
 and the four-state Icarus run (`make -C tb/top fourstate`) saw no unknown control output in 2,200 samples
 after reset. Coverage of the full-length cases was not measured.
+
+## Run on the RTL of 5af3b5f
+
+The six full-length cases, with the two new ones that run every beam at 200 Mb/s from a backlog, were
+run on the top-level testbench of commit 5655019 (RTL of 5af3b5f), six cases side by side. All six pass.
+
+| Case | Result | Worst beam rate error |
+|---|---|---|
+| line_rate_200_64_long | pass (54 s) | 0.013% |
+| line_rate_200_65_long | pass (57 s) | 0.024% |
+| line_rate_64_long | pass (98 s) | 0.025% |
+| line_rate_65_long | pass (96 s) | 0.028% |
+| mixed_long | pass (172 s) | 0.584% (beam 0, 119.299 of 120 Mb/s over 38 packets) |
+| fill_store | pass (1,542 s) | no rate check |
+
+mixed_long's beam 0 read -0.531% on the RTL of 018b1ce. Its window holds only 38 of that beam's packets, of
+64 to 2,047 bytes, and the README's known issues describe the bias of long packets at the window ends; the
+cause of the change was not looked into. Line coverage was not measured.
+

@@ -37,7 +37,7 @@ Other targets, outside CI:
 | `make release` | `pnr`, `model` and `netlist`, then the full-length testbench set with line coverage |
 | `make model` | the Murphi models of the remap protocol (Debian package rumur) |
 
-Tools expected on the machine: yosys 0.69 with `read_slang`, nextpnr-ecp5 0.11, ecppack, Verilator 5.046, Icarus Verilog 13, and the Trellis database. `make model` installs rumur from Debian when it is missing. docutils comes from PyPI.
+Tools expected on the machine: yosys 0.69 with `read_slang`, nextpnr-ecp5 0.11, ecppack, Verilator 5.046, Icarus Verilog 13, and the Trellis database. `make model` installs rumur from Debian when it is missing. docutils comes from Debian, or from PyPI for a python3 other than Debian's.
 
 ## Status
 

@@ -71,7 +71,7 @@ Each item gives its reason. The checks that fail in `make test` are also listed 
 2. **No whole-design place and route has run**, because the design does not fit. There is therefore no whole-design placement picture, Fmax or hold figure per clock, routed clock-crossing delay, whole-design copy check of the placement, or bitstream. The floorplan's zones are not yet drawn for the present unit sizes: on the netlist of f2aafa3 its pre-place step reports that the buffer's copies need 105 columns of the buffer zone's 98, so the zones must be redrawn once the engine groups shrink.
 3. **The engine group and the buffer manager miss their clocks out of context.** The engine group never routed (heap placement estimate 44 to 47 MHz against 120 MHz, router2 left about 3,800 overused wires after 25 minutes), because each copy computes every field of its working records in one next-state function. The buffer core reaches 84.6 and 86.4 MHz against 120 MHz and sram_clk 171.0 and 173.2 MHz against 177 MHz without copy regions; its worst paths are valid and ready chains between its copy groups, 80 to 90% routing. With its copies in regions the static placer failed to legalise three times in four and the core clock fell by about 17 MHz.
 4. **The ingress receiver meets rx_clk with little margin on seed 1** (167.87 MHz against 167 MHz; 171.6 to 188.6 MHz on the other three seeds, commit 7ba831f), and its training now needs 295.7 us of idle words after a restart, 4 us inside the 300 us the router must send.
-5. **CI time depends on the buffer bench.** A dry run of `.ci/run` in a fresh clone of commit 6a1a750 with an empty HOME exited 0 after 651 s, with pack as the only known miss. The buffer unit testbench (646 s there, most of it in Icarus) is the longest check.
+5. **CI time depends on the buffer bench.** A dry run of `.ci/run` in a fresh clone of commit b374f90 with an empty HOME and Debian's python3 first on the PATH exited 0 after 847 s (14 min 7 s), with pack as the only known miss. The buffer unit testbench (843 s there, its Verilator and Icarus runs side by side, Icarus the longer) is the longest check, then the engine bench (628 s) and whole-design synthesis with pack (472 s).
 6. **The engine group's unit testbench checks enqueue backlog, not latency.** With the whole ingress on one beam while the other three run at 200 Mb/s, up to 6 offered enqueues of that beam wait (at most 16 allowed, the capacity of the dispatcher's FIFO and its output stage), because each beam holds one enqueue and takes none while its own decision runs; the specification gives no per-enqueue latency. The bench drives enqueues faster than the real dispatcher, which offers one descriptor every 8 cycles at most. Its case with a double error injected into a queue record 100 cycles after its enqueue starts its drain 40 cycles after the flip, because host accesses aligned to the cycle count let a decision's read, modify and write of that record overwrite the flipped bits unreported; such an upset inside a read, modify and write is lost without a report, though no state is lost.
 7. **Line coverage was measured over the short cases only.** 92.5% of the RTL's lines over the 30 short cases (RTL of f2aafa3); the full-length cases were not run with coverage, and the lines of the units not yet built do not exist to be counted.
 8. **The engine group departs from the design review in two places.** The active-group summary and the beam shaper tokens sit in each copy's LUT-RAM context, voted on read, rather than in voted flip-flops (review finding DR-27), and the upset hooks reach only the group's voted state, not the context RAM or the working registers. Its cycle budget misses the 183-cycle link bound by 1.1 cycles and, with remap steps and the later peak-rate shaper added, reaches 202.5 of 196 cycles at 230.

@@ -484,6 +484,8 @@ module engine_group_copy
   logic                      class_kept;
   logic                      became_ready;
   logic                      emptied;
+  logic                      launch;
+  logic [GROUP_WIDTH-1:0]    launch_group;
   logic                      became_eligible;
   logic [15:0]               bitmap_after;
   logic [37:0]               group_sum;
@@ -575,6 +577,8 @@ module engine_group_copy
     class_kept      = 1'b0;
     became_ready    = 1'b0;
     emptied         = 1'b0;
+    launch          = 1'b0;
+    launch_group    = '0;
     became_eligible = 1'b0;
     bitmap_after    = '0;
     group_sum       = {work.group_work.tokens[36], work.group_work.tokens} + 38'(work.group_work.increment);
@@ -944,18 +948,8 @@ module engine_group_copy
           became_ready = terminal_ready(terminal.eligible, terminal.class_current_valid, terminal.class_current)
                        && !terminal_ready(terminal_loaded.eligible, terminal_loaded.class_current_valid,
                                           terminal_loaded.class_current);
-          if (became_ready) begin
-            work_next.activate_release    = 1'b0;
-            work_next.activate_beam       = beam;
-            work_next.activate_group      = terminal.parent_group;
-            work_next.activate_slot       = work.op_slot;
-            work_next.bitmap_read_address = {beam, terminal.parent_group, work.op_slot[7:4]};
-            work_next.group_read_address  = {beam, terminal.parent_group};
-            next.bitmap_pipe[0]           = 1'b1;
-            next.group_pipe[0]            = 1'b1;
-            next.activation_pending       = 1'b1;
-            next.activation_count         = 2'd3;
-          end
+          launch       = became_ready;
+          launch_group = terminal.parent_group;
         end
       end
 
@@ -999,18 +993,8 @@ module engine_group_copy
             became_ready = terminal_ready(terminal.eligible, terminal.class_current_valid, terminal.class_current)
                          && !terminal_ready(terminal_loaded.eligible, terminal_loaded.class_current_valid,
                                             terminal_loaded.class_current);
-            if (became_ready || emptied) begin
-              work_next.activate_release    = emptied;
-              work_next.activate_beam       = beam;
-              work_next.activate_group      = terminal.parent_group;
-              work_next.activate_slot       = work.op_slot;
-              work_next.bitmap_read_address = {beam, terminal.parent_group, work.op_slot[7:4]};
-              work_next.group_read_address  = {beam, terminal.parent_group};
-              next.bitmap_pipe[0]           = 1'b1;
-              next.group_pipe[0]            = 1'b1;
-              next.activation_pending       = 1'b1;
-              next.activation_count         = 2'd3;
-            end
+            launch       = became_ready || emptied;
+            launch_group = terminal.parent_group;
             work_next.queue_work.waiting = queue_entry.waiting;
             work_next.queue_work.record.packets = queue_entry.record.packets;
             work_next.queue_work.record.bytes = queue_entry.record.bytes;
@@ -1376,6 +1360,20 @@ module engine_group_copy
 
       default: next.step = SEQ_IDLE;
     endcase
+
+    // start the activation of a terminal that an enqueue or link return made ready or emptied
+    if (launch) begin
+      work_next.activate_release    = emptied;
+      work_next.activate_beam       = beam;
+      work_next.activate_group      = launch_group;
+      work_next.activate_slot       = work.op_slot;
+      work_next.bitmap_read_address = {beam, launch_group, work.op_slot[7:4]};
+      work_next.group_read_address  = {beam, launch_group};
+      next.bitmap_pipe[0]           = 1'b1;
+      next.group_pipe[0]            = 1'b1;
+      next.activation_pending       = 1'b1;
+      next.activation_count         = 2'd3;
+    end
 
     // set child, summary and group active bits, beside the next enqueue or link return
     if (voted.activation_pending) begin

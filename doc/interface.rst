@@ -156,8 +156,10 @@ gives under Formats, Ingress link, with these properties at the pins.
 
 * The receiver centres each lane with its own delay, so the lanes need no
   fixed phase to rx_clock.
-* Lane skew must be below one word of a lane (4 bits, 8 ns). The receiver
-  resolves it on the A/B training words while it centres the lanes.
+* Lane skew, measured between the centres of two lanes' data eyes, must be
+  below one word of a lane (4 bits, 8 ns). The receiver resolves it on the A/B
+  training words while it centres the lanes, and a skew within about 0.6 ns of
+  one word on the first start of frame.
 * The payload rate must not exceed 1.6 Gb/s. In any interval t the payload
   may exceed 1.6 Gb/s × t by at most 2,100 bytes. The SRAM and buffer
   budgets assume it.

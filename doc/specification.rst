@@ -373,8 +373,8 @@ wire.
 Between frames the router sends training words, alternating A (16'h1248) and
 B (16'hEDB7). Each lane's nibble in A has one bit that differs from the
 other three, so the bit rotation of a lane is unique, and the A/B alternation,
-with the lane order seen during the tap sweep, resolves lane skew below one
-word. At least one idle word is sent
+with the lane order seen during the tap sweep and on the first start of frame,
+resolves lane skew below one word. At least one idle word is sent
 between frames.
 
 A frame is made of these words.

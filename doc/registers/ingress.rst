@@ -142,31 +142,42 @@ After a restart, a clock loss or a retrain the receiver loads every DELAYF to
 tap 0, then steps all four taps together from 0 to 127. At each tap it waits 9
 rx_clk cycles and then checks for 257 cycles that each lane's nibble is the
 complement of the one before, as the alternating A and B training words give.
-For each lane it keeps the longest run of clean taps and the first tap that
-was not clean. A run stops counting at 127, so a link without jitter, which is
-clean at every tap, is centred at tap 63.
+A lane whose bit offset has moved since the previous tap, where it was also
+clean, counts as not clean at the new tap. A lane without jitter therefore
+shows its bit edges as single unclean taps, 80 taps apart nominally. For each
+lane the receiver keeps the longest run of clean taps and the first tap that
+was not clean. A run stops counting at 127, for taps so far below 25 ps that a
+bit spans the whole sweep.
 
 Each delay is moved to the centre of the eye that ends at the lane's first
 unclean tap, with the longest run as the eye width, if that centre is at tap 0
-or above. Otherwise it is moved to the centre of the longest run. The tap
-then lies within one bit (80 taps nominal) of tap 0, except where a narrow eye
-is cut at tap 0 and the next eye is taken, which can place it up to about one
-and a half bits above tap 0.
+or above. Otherwise it is moved to the centre of the longest run. The tap then
+lies within one bit (80 taps nominal) of tap 0, so every lane samples its own
+bit near the middle. Where the sweep holds only one edge of a lane, the
+longest run is a cut eye and the centre can be off by up to about 8 taps.
 
 Each lane's bit offset comes from the position of its A nibble. The lane that
 arrives first is the reference, and the others are delayed by at most 4 bits
 against it. The training pattern repeats every 8 bits, so a lane 4 bits after
 the reference shows its A nibble where a lane 4 bits before it would. The
-receiver tells such a pair apart by the order it saw during the sweep. At
-every tap where both lanes of a pair were clean and their A nibbles lay 1 to 3
-bits apart, it notes which lane was later. All taps are equal during the
-sweep, so this is the order of arrival, and a skew below one word (8 ns) shows
-it at some taps unless transition zones cover them. For a pair without such a
-tap the lane with the larger centred tap is taken as the later one, which is
-right for lanes with eyes of the same shape. A skew of exactly one word, or
-within one tap (25 ps) of it on a link without jitter, cannot be resolved. No
-lane then fits as the reference, and training starts again. The deskewed
-words must then alternate A and B for 64 cycles before framing starts.
+receiver orders such a pair in one of three ways.
+
+* At every tap of the sweep where both lanes of the pair were clean and their
+  A nibbles lay 1 to 3 bits apart, it notes which lane was later. All taps are
+  equal during the sweep, so this is the order of arrival.
+* Without such a tap, the lane whose centred tap is more than 24 taps above
+  the other's is the later one, because both sample their bits near the middle.
+* Otherwise the order stays open. The receiver takes the lowest-numbered lane
+  as the reference and locks, because training words look the same in either
+  order. It watches the words ahead of framing for a start of frame in the
+  other order, and swaps the order there when the order taken shows a word
+  that is neither a training word nor a start of frame just before it. The
+  frame is taken in the new order, so no frame is lost. A good CRC in the order
+  taken closes the question.
+
+Framing runs four words behind the training checks to leave time for the
+swap. The deskewed words must alternate A and B for 64 cycles before framing
+starts.
 
 The sweep needs training words only on the link, so the router must send idle
 words for at least 300 µs after its clock starts and after a restart. Full

@@ -28,10 +28,16 @@ module ingress_datapath (
   import ingress_pkg::*;
 
   logic [15:0] nibbles;
-  logic [11:0] history [4];
+  logic [27:0] history [4];
+  logic [11:0] recent [4];
+  logic [11:0] framed [4];
   logic [11:0] select;
   logic [15:0] word;
   logic [15:0] word_delayed;
+  logic [15:0] word_ahead;
+  logic [15:0] word_swapped;
+  logic        stray_ahead;
+  logic        start_swapped;
   logic        locked;
   logic [FRAMES-1:0] frame;
   logic [1:0]  word_position;
@@ -65,6 +71,9 @@ module ingress_datapath (
   logic [3:0]  alternating;
   logic [3:0]  found;
   logic [11:0] position;
+  logic [11:0] position_next;
+  logic [3:0]  steady;
+  logic [7:0]  offset;
   logic [3:0]  fits;
   logic [27:0] taps;
   logic [11:0] order;
@@ -73,6 +82,8 @@ module ingress_datapath (
   logic [11:0] pair_after;
   logic [11:0] pair_after_last;
   logic [15:0] later;
+  logic [15:0] later_next;
+  logic [7:0]  tap_gap;
   logic [3:0]  fits_delayed;
   logic [11:0] position_delayed;
   logic [3:0]  found_delayed;
@@ -82,6 +93,8 @@ module ingress_datapath (
   logic        consistent_last;
   logic [11:0] fresh;
   logic [11:0] fresh_last;
+  logic        split;
+  logic        ambiguous;
   logic        aligned;
   logic [11:0] candidate;
   logic        start_of_frame;
@@ -91,24 +104,41 @@ module ingress_datapath (
   logic        crc_good;
 
   // capture four bits a lane, newest nibble on top
+  // Training is measured on the three newest nibbles and frames are taken four words later, so
+  // that a start of frame seen in the other order of an ambiguous lane pair reaches the copies
+  // before its word is framed.
   always_ff @(posedge clk) begin
     nibbles <= rx_nibbles;
     for (int k = 0; k < 4; k++)
-      history[k] <= {nibbles[4*k +: 4], history[k][11:4]};
+      history[k] <= {nibbles[4*k +: 4], history[k][27:4]};
+  end
+
+  always_comb begin
+    for (int k = 0; k < 4; k++) begin
+      recent[k] = history[k][27:16];
+      framed[k] = history[k][11:0];
+    end
   end
 
   // measure the training pattern on each lane
-  always_ff @(posedge clk) begin
+  always_comb begin
     for (int k = 0; k < 4; k++) begin
-      alternating[k]     <= history[k][11:8] == ~history[k][7:4];
-      found[k]           <= 1'b0;
-      position[3*k +: 3] <= '0;
-      for (int p = 7; p >= 0; p--) begin
-        if (history[k][p +: 4] == TRAINING_A[4*k +: 4]) begin
-          found[k]           <= 1'b1;
-          position[3*k +: 3] <= 3'(p);
-        end
-      end
+      position_next[3*k +: 3] = '0;
+      for (int p = 7; p >= 0; p--)
+        if (recent[k][p +: 4] == TRAINING_A[4*k +: 4])
+          position_next[3*k +: 3] = 3'(p);
+    end
+  end
+
+  always_ff @(posedge clk) begin
+    position <= position_next;
+    for (int k = 0; k < 4; k++) begin
+      alternating[k] <= recent[k][11:8] == ~recent[k][7:4];
+      steady[k]      <= position_next[3*k +: 2] == position[3*k +: 2];
+      found[k]       <= 1'b0;
+      for (int p = 0; p < 8; p++)
+        if (recent[k][p +: 4] == TRAINING_A[4*k +: 4])
+          found[k] <= 1'b1;
     end
   end
 
@@ -137,17 +167,26 @@ module ingress_datapath (
   // Positions repeat every 8 bits, so a lane 4 bits after another looks the same as one 4 bits
   // before it. The copies keep the order seen in the sweep at equal taps, where such a pair stood
   // 1 to 3 bits apart at some taps. Where transition zones hid those taps, the lane with the larger
-  // centred tap is taken as the later one, and a pair with equal taps fits no reference.
+  // centred tap is taken as the later one, because every lane is centred on its bit within one bit
+  // of tap 0. Taps closer than TIE_TAPS do not tell, because a lane whose sweep holds one edge is
+  // centred on half of a cut eye, so such a pair may be taken either way round.
+  always_comb begin
+    for (int r = 0; r < 4; r++)
+      for (int k = 0; k < 4; k++) begin
+        tap_gap = {1'b0, taps[7*k +: 7]} - {1'b0, taps[7*r +: 7]};
+        if (k == r)
+          later_next[4*r + k] = 1'b0;
+        else
+          later_next[4*r + k] = order[pair_index(r, k)] ||
+                                (!order[pair_index(k, r)] &&
+                                 (!tap_gap[7] || tap_gap >= 8'(-TIE_TAPS)));
+      end
+  end
+
   always_ff @(posedge clk) begin
     taps  <= control_taps;
     order <= control_order;
-    for (int r = 0; r < 4; r++)
-      for (int k = 0; k < 4; k++)
-        if (k == r)
-          later[4*r + k] <= 1'b0;
-        else
-          later[4*r + k] <= order[pair_index(r, k)] ||
-                            (!order[pair_index(k, r)] && taps[7*k +: 7] > taps[7*r +: 7]);
+    later <= later_next;
   end
 
   // deskew against the first lane
@@ -177,6 +216,12 @@ module ingress_datapath (
     consistent       <= fits_delayed != '0 && found_delayed == 4'b1111;
     for (int k = 0; k < 4; k++)
       fresh[3*k +: 3] <= {1'b0, reference[1:0]} + (position_delayed[3*k +: 3] - reference);
+    split <= 1'b0;
+    for (int r = 0; r < 4; r++)
+      for (int k = 0; k < 4; k++)
+        if (fits_delayed[r] && fits_delayed[k] &&
+            position_delayed[3*k +: 3] != position_delayed[3*r +: 3])
+          split <= 1'b1;
   end
 
   // require the same deskew in two cycles running
@@ -187,6 +232,7 @@ module ingress_datapath (
     fresh_last      <= fresh;
     aligned         <= consistent && consistent_last && fresh == fresh_last;
     candidate       <= fresh;
+    ambiguous       <= split;
   end
 
   // select each lane's nibble and classify the word
@@ -194,11 +240,25 @@ module ingress_datapath (
 
   always_ff @(posedge clk) begin
     for (int k = 0; k < 4; k++)
-      word[4*k +: 4] <= 4'(history[k] >> select[3*k +: 3]);
+      word[4*k +: 4] <= 4'(framed[k] >> select[3*k +: 3]);
     word_delayed   <= word;
     start_of_frame <= word == START_OF_FRAME;
     stray          <= word != START_OF_FRAME && word != TRAINING_A && word != TRAINING_B;
     training       <= (word == TRAINING_A || word == TRAINING_B) && word == ~word_delayed;
+  end
+
+  // look for a start of frame in the other order of an ambiguous lane pair
+  // The lanes 4 bits apart swap their 4-bit offsets. A start of frame counts there only after a
+  // word that is neither training nor a start of frame in the order taken, which a link in that
+  // order shows just ahead of every start of frame.
+  always_ff @(posedge clk) begin
+    for (int k = 0; k < 4; k++) begin
+      word_ahead[4*k +: 4]   <= 4'(recent[k] >> select[3*k +: 3]);
+      word_swapped[4*k +: 4] <= 4'(recent[k] >> (select[3*k +: 3] ^ 3'b100));
+    end
+    stray_ahead   <= word_ahead != START_OF_FRAME && word_ahead != TRAINING_A &&
+                     word_ahead != TRAINING_B;
+    start_swapped <= word_swapped == START_OF_FRAME && stray_ahead;
   end
 
   // decode a header length from every pair of words
@@ -213,9 +273,15 @@ module ingress_datapath (
   end
 
   // fields in declaration order
-  assign link = {alternating, pair_after & pair_after_last, aligned, candidate, stray, length_words,
-                 length_single, length_short, length_zero, start_of_frame, training, crc_valid,
-                 crc_good};
+  // Training words put the A nibble 4 bits further on in every other cycle, so a lane's bit offset
+  // is its position modulo 4.
+  for (genvar k = 0; k < 4; k++) begin : lane_offset
+    assign offset[2*k +: 2] = position[3*k +: 2];
+  end
+
+  assign link = {alternating, offset, steady, pair_after & pair_after_last, aligned, candidate,
+                 ambiguous, stray, start_swapped, length_words, length_single, length_short,
+                 length_zero, start_of_frame, training, crc_valid, crc_good};
 
   // register the control and its word
   // The vote stays out of the packing path, so the packing runs one cycle behind the copies.

@@ -44,6 +44,9 @@ module ingress_link_copy (
   logic [11:0] pairs_clean;
   logic [3:0]  lanes_done;
   logic [3:0]  lanes_moving;
+  logic [3:0]  moved;
+  logic [7:0]  offsets;
+  logic [7:0]  last_offsets;
   logic [PHASES-1:0] ended;
   logic        garbage;
   logic        failed;
@@ -171,11 +174,22 @@ module ingress_link_copy (
       next.clean = '1;
 
     // check the A/B alternation on every lane
+    // A lane whose bit offset has moved since the last tap, while clean at both taps, is marked
+    // unclean at this one. A lane without jitter shows its bit edges no other way, and its eye is
+    // then centred on its bit like any other, so the centred taps give the arrival order. Only a
+    // move that holds in two cycles running counts, so that a single upset in the data path
+    // cannot cut an eye.
+    offsets      = link.offset;
+    last_offsets = voted.last_offset;
+    for (int k = 0; k < 4; k++)
+      moved[k] = offsets[2*k +: 2] != last_offsets[2*k +: 2];
+    moved = moved & voted.last_clean & link.steady;
     if (voted.phase[LINK_MEASURE])
-      next.clean = voted.clean & link.alternating;
+      next.clean = voted.clean & link.alternating & ~moved;
 
     // extend or end the lane's clean run
-    // The run saturates at 127, because a link without jitter is clean at all 128 taps.
+    // The run saturates at 127 for taps well below the nominal 25 ps, where a bit spans more than
+    // the 128 taps.
     run_new     = voted.clean[0] ? state.working.run_step : '0;
     best_new    = best_first;
     start_new   = start_first;
@@ -210,8 +224,11 @@ module ingress_link_copy (
       for (int k = 0; k < 4; k++)
         if (k != r)
           pairs_clean[pair_index(r, k)] = lanes_clean[r] && lanes_clean[k];
-    if (state.working.order_capture)
+    if (state.working.order_capture) begin
       next.arrival_order = voted.arrival_order | (link.order & pairs_clean);
+      next.last_offset   = link.offset;
+      next.last_clean    = lanes_clean;
+    end
 
     // clear the lane fields for a new sweep
     if (state.working.lane_clear) begin
@@ -220,6 +237,7 @@ module ingress_link_copy (
       next.best_start    = '0;
       next.first_unclean = '1;
       next.arrival_order = '0;
+      next.last_clean    = '0;
     end
 
     // step the taps
@@ -263,8 +281,10 @@ module ingress_link_copy (
     // the link may carry traffic. Full training follows if none is seen.
     if (voted.phase[LINK_ALIGN]) begin
       next.idle_seen = '0;
-      if (link.aligned)
-        next.select = link.candidate;
+      if (link.aligned) begin
+        next.select    = link.candidate;
+        next.ambiguous = link.ambiguous;
+      end
     end
     if (ended[LINK_ALIGN] && !link.aligned)
       fail = 1'b1;
@@ -322,6 +342,17 @@ module ingress_link_copy (
       next.words_left = voted.words_left - 10'd1;
       next.last_word  = voted.words_left == 10'd1;
     end
+
+    // settle an ambiguous lane order on the first frame
+    // Training words look the same in both orders of a lane pair 4 bits apart, so the order taken
+    // stands until a frame either passes its CRC or starts in the other order.
+    if (voted.phase[LINK_LOCKED] && voted.frame[FRAME_HUNT] && voted.ambiguous &&
+        link.start_swapped) begin
+      next.select    = voted.select ^ 12'b100_100_100_100;
+      next.ambiguous = 1'b0;
+    end
+    if (link.crc_valid && link.crc_good)
+      next.ambiguous = 1'b0;
 
     // count bad frames and gap words
     garbage = voted.frame[FRAME_HUNT] && link.stray;

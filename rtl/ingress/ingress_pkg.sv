@@ -23,6 +23,9 @@ package ingress_pkg;
   localparam int QUICK_BIT         = 12;
   localparam int GARBAGE_BIT       = 5;
 
+  // centred taps closer than this leave the order of a lane pair 4 bits apart open
+  localparam int TIE_TAPS = 24;
+
   // Lane pair vectors hold one bit for each ordered pair of different lanes (r, k), which
   // pair_index places at 3r + k, less one where k is above r.
   function automatic int pair_index(input int r, input int k);
@@ -63,7 +66,10 @@ package ingress_pkg;
     logic [27:0] first_unclean;
     logic [3:0]  lane_done;
     logic [11:0] arrival_order;
+    logic [7:0]  last_offset;
+    logic [3:0]  last_clean;
     logic [11:0] select;
+    logic        ambiguous;
     logic [FRAMES-1:0] frame;
     logic [9:0]  words_left;
     logic        last_word;
@@ -142,10 +148,14 @@ package ingress_pkg;
   // data path flags seen by the link control
   typedef struct packed {
     logic [3:0]  alternating;
+    logic [7:0]  offset;
+    logic [3:0]  steady;
     logic [11:0] order;
     logic        aligned;
     logic [11:0] candidate;
+    logic        ambiguous;
     logic        stray;
+    logic        start_swapped;
     logic [9:0]  length_words;
     logic        length_single;
     logic        length_short;

@@ -40,7 +40,8 @@ module ingress_datapath (
   logic        start_swapped;
   logic        locked;
   logic [FRAMES-1:0] frame;
-  logic [1:0]  word_position;
+  logic [3:0]  slot_load;
+  logic        slot_clear;
   logic        first_word;
   logic        accept;
   logic        last_word;
@@ -288,7 +289,9 @@ module ingress_datapath (
   always_ff @(posedge clk) begin
     locked        <= control_locked;
     frame         <= control_frame;
-    word_position <= control_position;
+    for (int i = 0; i < 4; i++)
+      slot_load[i] <= control_locked && control_frame[FRAME_PAYLOAD] && control_position == 2'(i);
+    slot_clear    <= control_locked && control_frame[FRAME_PAYLOAD] && control_position == 2'd0;
     first_word    <= control_first_word;
     accept        <= control_accept;
     last_word     <= control_last_word;
@@ -308,17 +311,15 @@ module ingress_datapath (
   );
 
   // place each word in its beat, clearing the rest of a new beat
+  // The slot enables are decoded a cycle ahead to keep the decode off the wide enable nets.
   always_ff @(posedge clk) begin
-    beat_ready <= 1'b0;
-    if (locked && frame[FRAME_PAYLOAD]) begin
-      for (int i = 0; i < 4; i++) begin
-        if (word_position == 2'(i))
-          beat[16*i +: 16] <= word_q;
-        else if (word_position == 2'd0)
-          beat[16*i +: 16] <= '0;
-      end
-      beat_ready <= word_position == 2'd3 && !last_word;
+    for (int i = 0; i < 4; i++) begin
+      if (slot_load[i])
+        beat[16*i +: 16] <= word_q;
+      else if (slot_clear)
+        beat[16*i +: 16] <= '0;
     end
+    beat_ready <= slot_load[3] && !last_word;
   end
 
   assign full        = !write_room;

@@ -85,9 +85,12 @@
     core_reset = 1'b0;
   endtask
 
-  // stop a hung run
+  // stop a hung run, at a limit that a scenario may raise while it runs
+  realtime time_limit = TIMEOUT_PS;
+
   initial begin
-    #(TIMEOUT_PS);
+    while ($realtime < time_limit)
+      #(time_limit - $realtime);
     $display("FAIL: time-out");
     $display("%0d passed, %0d failed", passed, failed + 1);
     $finish;

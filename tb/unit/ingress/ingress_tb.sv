@@ -7,13 +7,14 @@ module ingress_tb;
   import ingress_pkg::*;
 
   // The link runs 150 ppm fast and core_clk 100 ppm slow, the worst case for the FIFO.
-  localparam real BIT_PS       = 2000.0 * (1.0 - 150.0e-6);
-  localparam real CORE_HALF_PS = 5555.5556 * (1.0 + 100.0e-6);
-  localparam real REF_HALF_PS  = 20000.0 * (1.0 - 50.0e-6);
-  localparam real TIMEOUT_PS   = 20.0e9;
-  localparam real JITTER_PS    = 200.0;
-  localparam int  MAX_PACKETS  = 8192;
-  localparam int  MIN_PACKET   = 64;
+  localparam real BIT_PS          = 2000.0 * (1.0 - 150.0e-6);
+  localparam real CORE_HALF_PS    = 5555.5556 * (1.0 + 100.0e-6);
+  localparam real REF_HALF_PS     = 20000.0 * (1.0 - 50.0e-6);
+  localparam real TIMEOUT_PS      = 20.0e9;
+  localparam real SKEW_TIMEOUT_PS = 80.0e9;
+  localparam real JITTER_PS       = 200.0;
+  localparam int  MAX_PACKETS     = 8192;
+  localparam int  MIN_PACKET      = 64;
 
   wire [3:0] rx_lane;
 
@@ -26,7 +27,7 @@ module ingress_tb;
   bit          idle_is_b = 1'b0;
   real         skew_ps [4] = '{150.0, 900.0 + BIT_PS, 400.0 + BIT_PS, 1300.0};
   real         clock_phase_ps = 0.0;
-  real         zone_ps = 2.0 * JITTER_PS;
+  real         zone_ps [4] = '{2.0 * JITTER_PS, 2.0 * JITTER_PS, 2.0 * JITTER_PS, 2.0 * JITTER_PS};
   bit          zone_every_bit = 1'b1;
   logic [3:0]  slot_bits;
   event        slot;
@@ -64,28 +65,40 @@ module ingress_tb;
     end
   end
 
-  // Drive each lane late by its skew, with a random level in the transition zone. The zone comes
-  // at every bit, or only where the level changes as on the top-level link.
+  // Drive each lane late by its skew, with a random level in its own transition zone centred on
+  // the lane's nominal edge. The zone comes at every bit, or only where the level changes as on
+  // the top-level link. Every lane is one whole bit later still, so that a zone can start ahead of
+  // its edge while the clock keeps its phase to the bits. The delay line takes whole picoseconds,
+  // so it carries LINE_PS of that bit and the schedule waits the rest.
+  localparam int  LINE_PS = 1000;
+  localparam real LEAD_PS = BIT_PS - LINE_PS;
+
   for (genvar k = 0; k < 4; k++) begin : lane_driver
     logic source = 1'b0;
 
     initial begin : schedule
       logic value;
       logic last;
+      real  zone;
       last = 1'b0;
       forever begin
         @(slot);
         value = slot_bits[k];
-        if (zone_ps > 0.0 && (zone_every_bit || value != last)) begin
+        zone = zone_ps[k];
+        if (zone > 0.0 && (zone_every_bit || value != last)) begin
+          #(LEAD_PS - zone / 2.0);
           source = 1'($urandom);
-          #(zone_ps);
+          #(zone);
+        end else begin
+          #(LEAD_PS);
         end
         source = value;
         last = value;
       end
     end
 
-    transport_delay #(.WIDTH(1)) skew (.in(source), .delay(int'(skew_ps[k])), .out(rx_lane[k]));
+    transport_delay #(.WIDTH(1)) skew (.in(source), .delay(int'(skew_ps[k]) + LINE_PS),
+                                       .out(rx_lane[k]));
   end
 
   // ------------------------------------------------------ packet source
@@ -361,8 +374,8 @@ module ingress_tb;
 
   function automatic int ideal_tap(input int k);
     real delay;
-    // sample in the middle of the stable part of the bit, after the 50 ps DELAYF insertion delay
-    delay = clock_phase_ps - skew_ps[k] - (BIT_PS + zone_ps) / 2.0 - 50.0;
+    // sample in the middle of the bit, after the 50 ps DELAYF insertion delay
+    delay = clock_phase_ps - skew_ps[k] - BIT_PS / 2.0 - 50.0;
     while (delay < 0.0)
       delay = delay + BIT_PS;
     return int'(delay / 25.0);
@@ -373,16 +386,19 @@ module ingress_tb;
     int          tap;
     int          error;
     host_read(REGISTER_LANE_TAPS, taps);
-    // A link without transition zones is clean at every tap, so it has no centre to check.
-    for (int k = 0; k < 4 && zone_ps > 0.0; k++) begin
-      tap = int'(taps[8*k +: 7]);
-      error = tap - ideal_tap(k);
-      while (error > 40)
-        error = error - 80;
-      while (error < -40)
-        error = error + 80;
-      check(error >= -6 && error <= 6,
-            $sformatf("%s: lane %0d tap %0d, eye centre %0d", label, k, tap, ideal_tap(k)));
+    // A lane without a transition zone is centred from the single unclean taps at its bit edges,
+    // and its tap is not checked.
+    for (int k = 0; k < 4; k++) begin
+      if (zone_ps[k] > 0.0) begin
+        tap = int'(taps[8*k +: 7]);
+        error = tap - ideal_tap(k);
+        while (error > 40)
+          error = error - 80;
+        while (error < -40)
+          error = error + 80;
+        check(error >= -6 && error <= 6,
+              $sformatf("%s: lane %0d tap %0d, eye centre %0d", label, k, tap, ideal_tap(k)));
+      end
     end
     check(io.lane[0].delay.tap == int'(taps[6:0]) && io.lane[1].delay.tap == int'(taps[14:8]) &&
           io.lane[2].delay.tap == int'(taps[22:16]) && io.lane[3].delay.tap == int'(taps[30:24]),
@@ -581,21 +597,23 @@ module ingress_tb;
   // restart the link under new transmitter conditions, then pass traffic
   task automatic link_condition(input string label, input real phase_ps, input real skew0_ps,
                                 input real skew1_ps, input real skew2_ps, input real skew3_ps,
-                                input real transition_ps, input int packets = 100);
+                                input real zone0_ps, input real zone1_ps, input real zone2_ps,
+                                input real zone3_ps, input int packets = 100);
     real         taken;
     logic [31:0] select;
     logic [31:0] status;
     logic [31:0] failures;
     int          good_before;
 
-    $display("%s: clock edge %0.0f ps into the bit, skew %0.0f %0.0f %0.0f %0.0f ps, zone %0.0f ps",
-             label, phase_ps, skew0_ps, skew1_ps, skew2_ps, skew3_ps, transition_ps);
+    $display("%s: edge %0.0f ps into the bit, skew %0.0f %0.0f %0.0f %0.0f ps, zones %0.0f %0.0f %0.0f %0.0f ps",
+             label, phase_ps, skew0_ps, skew1_ps, skew2_ps, skew3_ps, zone0_ps, zone1_ps, zone2_ps,
+             zone3_ps);
     host_write(REGISTER_CONTROL, 32'h1);
     disrupt();
     wait (!link_up);
     clock_phase_ps = phase_ps;
     skew_ps        = '{skew0_ps, skew1_ps, skew2_ps, skew3_ps};
-    zone_ps        = transition_ps;
+    zone_ps        = '{zone0_ps, zone1_ps, zone2_ps, zone3_ps};
     zone_every_bit = 1'b0;
     wait_lock(label, 1000.0, taken);
     check(taken < 1000.0, {label, ": relock within 1 ms"});
@@ -614,13 +632,64 @@ module ingress_tb;
     report(label);
   endtask
 
+  // restart a link without jitter, the clock edge in the middle of the bit
+  task automatic clean_condition(input string label, input real skew0_ps, input real skew1_ps,
+                                 input real skew2_ps, input real skew3_ps);
+    link_condition(label, 0.5 * BIT_PS, skew0_ps, skew1_ps, skew2_ps, skew3_ps, 0.0, 0.0, 0.0, 0.0,
+                   20);
+  endtask
+
+  // restart at eight clock edge positions, 250 ps apart
+  task automatic sweep_edges(input string label, input real late_ps, input real zone0_ps,
+                             input real zone1_ps, input real zone2_ps, input real zone3_ps);
+    real edge_ps;
+    for (int position = 0; position < 8; position++) begin
+      edge_ps = 250.0 * position;
+      link_condition($sformatf("%s, lane 0 late by %0.0f ps, edge at %0.0f ps", label, late_ps,
+                               edge_ps),
+                     edge_ps, late_ps, 0.0, 0.0, 0.0, zone0_ps, zone1_ps, zone2_ps, zone3_ps, 20);
+    end
+  endtask
+
+  // Skew close to one word between lanes whose zones differ, and eyes of the minimum width. These
+  // run as a scenario of their own (+lane_skew) beside the main one, to save time.
+  task automatic lane_skew_cases();
+    real narrow_ps;
+
+    $display("lane skew near one word, one lane without jitter");
+    sweep_edges("clean lane 0", 7840.0, 0.0, 300.0, 300.0, 300.0);
+    sweep_edges("clean lane 0", 7940.0, 0.0, 300.0, 300.0, 300.0);
+
+    $display("lane skew near one word, one lane with jitter");
+    sweep_edges("jittered lane 0", 7840.0, 300.0, 0.0, 0.0, 0.0);
+    sweep_edges("jittered lane 0", 7940.0, 300.0, 0.0, 0.0, 0.0);
+
+    // The zone is the bench's short bit less 200 ps, which leaves the narrowest eye allowed.
+    $display("eyes of 200 ps on every lane");
+    narrow_ps = BIT_PS - 200.0;
+    sweep_edges("200 ps eyes", 0.0, narrow_ps, narrow_ps, narrow_ps, narrow_ps);
+    sweep_edges("200 ps eyes", 7800.0, narrow_ps, narrow_ps, narrow_ps, narrow_ps);
+
+    $display("lane skew near one word on a clean link");
+    clean_condition("lane 0 early by 7.9 ns, no jitter", 0.0, 7900.0, 7900.0, 7900.0);
+    clean_condition("lane 0 late by 7.975 ns, no jitter", 7975.0, 0.0, 0.0, 0.0);
+    clean_condition("lane 0 late by 7.99 ns, no jitter", 7990.0, 0.0, 0.0, 0.0);
+  endtask
+
+  // check that nothing is left over, then print the result line
+  task automatic finish_run();
+    check(expected.size() == 0, $sformatf("%0d expected packets never came out", expected.size()));
+    check(checker_errors == 0, $sformatf("%0d beat checker errors", checker_errors));
+    $display("%0d packets sent, %0d good and %0d bad received, %0d lost in disruptions",
+             packet_count, received_good, received_bad, lost_maybe);
+    $display("%0d passed, %0d failed", passed, failed);
+    $finish;
+  endtask
+
   // --------------------------------------------------------------- run
 
   initial begin : run
-    real         taken;
-    logic [31:0] data;
-    realtime     clock_back;
-    int          good_before;
+    real taken;
 
     dscp_class = {$urandom, $urandom, $urandom, $urandom};
 
@@ -643,6 +712,22 @@ module ingress_tb;
     wait_lock("power-on", 1000.0, taken);
     check(taken < 1000.0, "power-on lock within 1 ms");
     check_taps("power-on");
+
+    // pick the scenario
+    if ($test$plusargs("lane_skew")) begin
+      time_limit = SKEW_TIMEOUT_PS;
+      lane_skew_cases();
+    end else begin
+      main_cases();
+    end
+    finish_run();
+  end
+
+  task automatic main_cases();
+    real         taken;
+    logic [31:0] data;
+    realtime     clock_back;
+    int          good_before;
 
     $display("traffic: 300 packets of 64 bytes at 1.6 Gb/s");
     send_mixed(300, 64);
@@ -770,33 +855,26 @@ module ingress_tb;
     check(received_good - good_before == 40, "every packet after the overflow received");
 
     $display("link conditions of the top-level cases");
-    link_condition("clock edge in mid-bit", 0.5 * BIT_PS, 0.0, 0.0, 0.0, 0.0, 300.0);
-    link_condition("lane skew to 7.1 ns", 0.25 * BIT_PS, 0.0, 700.0, 3300.0, 7100.0, 300.0);
-    link_condition("no transition jitter", 0.25 * BIT_PS, 0.0, 0.0, 0.0, 0.0, 0.0);
+    link_condition("clock edge in mid-bit", 0.5 * BIT_PS, 0.0, 0.0, 0.0, 0.0,
+                   300.0, 300.0, 300.0, 300.0);
+    link_condition("lane skew to 7.1 ns", 0.25 * BIT_PS, 0.0, 700.0, 3300.0, 7100.0,
+                   300.0, 300.0, 300.0, 300.0);
+    link_condition("no transition jitter", 0.25 * BIT_PS, 0.0, 0.0, 0.0, 0.0,
+                   0.0, 0.0, 0.0, 0.0);
     link_condition("lane skew to 7.8 ns, last lane first", 0.75 * BIT_PS, 7800.0, 5000.0, 2500.0, 0.0,
-                   300.0);
+                   300.0, 300.0, 300.0, 300.0);
     link_condition("lane skew to 7.8 ns, edge at the bit start", 0.0, 1200.0, 7800.0, 0.0, 3900.0,
-                   300.0);
+                   300.0, 300.0, 300.0, 300.0);
 
 `ifndef HQOS_UPSET
-    // Skew just below one word on a clean link, where every lane centres on the same tap. The
-    // upset run leaves these out to save time.
-    link_condition("lane 0 late by 7.5 ns, no jitter", 0.5 * BIT_PS, 7500.0, 0.0, 0.0, 0.0, 0.0, 20);
-    link_condition("lane 0 late by 7.7 ns, no jitter", 0.5 * BIT_PS, 7700.0, 0.0, 0.0, 0.0, 0.0, 20);
-    link_condition("lane 0 late by 7.9 ns, no jitter", 0.5 * BIT_PS, 7900.0, 0.0, 0.0, 0.0, 0.0, 20);
-    link_condition("lane 0 early by 7.7 ns, no jitter", 0.5 * BIT_PS, 0.0, 7700.0, 7700.0, 7700.0, 0.0,
-                   20);
+    // Skew just below one word on a clean link. The upset run leaves these out to save time.
+    clean_condition("lane 0 late by 7.5 ns, no jitter", 7500.0, 0.0, 0.0, 0.0);
+    clean_condition("lane 0 late by 7.7 ns, no jitter", 7700.0, 0.0, 0.0, 0.0);
+    clean_condition("lane 0 late by 7.9 ns, no jitter", 7900.0, 0.0, 0.0, 0.0);
+    clean_condition("lane 0 early by 7.7 ns, no jitter", 0.0, 7700.0, 7700.0, 7700.0);
 `endif
 
     link_condition("lane skew to 7.1 ns, edge in mid-bit", 0.5 * BIT_PS, 0.0, 700.0, 3300.0, 7100.0,
-                   300.0);
-
-    // every packet that was not disrupted came out
-    check(expected.size() == 0, $sformatf("%0d expected packets never came out", expected.size()));
-    check(checker_errors == 0, $sformatf("%0d beat checker errors", checker_errors));
-    $display("%0d packets sent, %0d good and %0d bad received, %0d lost in disruptions",
-             packet_count, received_good, received_bad, lost_maybe);
-    $display("%0d passed, %0d failed", passed, failed);
-    $finish;
-  end
+                   300.0, 300.0, 300.0, 300.0);
+  endtask
 endmodule

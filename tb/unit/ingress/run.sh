@@ -19,13 +19,13 @@ check_log() {
   line=$(grep -E '^[0-9]+ passed, [0-9]+ failed$' "$log" | tail -1 || true)
   if [ -z "$line" ]; then
     echo "unit: $log has no result line" >&2
-    exit 1
+    return 1
   fi
   echo "unit: $(basename "$log" .log): $line"
   case "$line" in
-    0\ passed*) echo "unit: no check ran" >&2; exit 1 ;;
+    0\ passed*) echo "unit: no check ran" >&2; return 1 ;;
     *\ 0\ failed) ;;
-    *) exit 1 ;;
+    *) return 1 ;;
   esac
 }
 
@@ -36,17 +36,38 @@ verilator --lint-only -Wall --timescale 1ps/1fs --timing --no-sched-zero-delay t
 echo "unit: verilator build"
 verilator --binary --timing --no-sched-zero-delay --timescale 1ps/1fs -Wno-fatal -Wno-lint -Wno-style \
   -Itb/unit/ingress --top-module ingress_tb -O2 $tb_files --Mdir "$out/verilator" -o ingress_tb > "$out/verilator_build.log" 2>&1
+
+# Start the lane skew scenario beside the upset build and the other two runs, which together take
+# about as long, and end it if the script stops before collecting it.
+echo "unit: verilator run of the lane skew scenario, in the background"
+timeout 1200 "$out/verilator/ingress_tb" +lane_skew > "$out/ingress_tb_skew.log" 2>&1 &
+skew_pid=$!
+trap 'kill "$skew_pid" 2> /dev/null || true' EXIT
+
 verilator --binary --timing --no-sched-zero-delay --timescale 1ps/1fs -Wno-fatal -Wno-lint -Wno-style \
   -DHQOS_UPSET -Itb/unit/ingress --top-module ingress_tb -O2 $tb_files --Mdir "$out/verilator_upset" -o ingress_tb \
   > "$out/verilator_upset_build.log" 2>&1
 
+failures=0
+
 echo "unit: verilator run"
-timeout 1200 "$out/verilator/ingress_tb" | tee "$out/ingress_tb.log"
-check_log "$out/ingress_tb.log"
+timeout 1200 "$out/verilator/ingress_tb" | tee "$out/ingress_tb.log" || failures=$((failures + 1))
+check_log "$out/ingress_tb.log" || failures=$((failures + 1))
 
 echo "unit: verilator run with upsets"
-timeout 1200 "$out/verilator_upset/ingress_tb" | tee "$out/ingress_tb_upset.log"
-check_log "$out/ingress_tb_upset.log"
+timeout 1200 "$out/verilator_upset/ingress_tb" | tee "$out/ingress_tb_upset.log" || failures=$((failures + 1))
+check_log "$out/ingress_tb_upset.log" || failures=$((failures + 1))
+
+echo "unit: waiting for the lane skew scenario"
+wait "$skew_pid" || failures=$((failures + 1))
+trap - EXIT
+cat "$out/ingress_tb_skew.log"
+check_log "$out/ingress_tb_skew.log" || failures=$((failures + 1))
+
+if [ "$failures" -ne 0 ]; then
+  echo "unit: a verilator run failed" >&2
+  exit 1
+fi
 
 echo "unit: icarus compile and four-state run"
 rm -f "$out/ingress_tb.vvp" "$out/ingress_x_tb.vvp"

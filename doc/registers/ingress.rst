@@ -248,9 +248,9 @@ Link conditions
 
 The unit testbench restarts the link under each of these conditions and then
 checks that 100 frames of mixed sizes arrive good. The clock edge comes the
-given time after the start of each bit of a lane without skew, each lane's
-data is late by its skew, and the transition zone is a random level held at
-each change of a lane.
+given time after the start of each bit of a lane without skew, and each
+lane's data is late by its skew. The transition zone is a random level,
+centred on the lane's edge, at each change of a lane.
 
 .. list-table::
    :header-rows: 1
@@ -263,30 +263,37 @@ each change of a lane.
    * - 1,000 ps (middle)
      - 0, 0, 0, 0
      - 300
-     - 72, 72, 72, 72
+     - 78, 78, 78, 78
    * - 500 ps
      - 0, 700, 3,300, 7,100
      - 300
-     - 52, 29, 0, 8
+     - 58, 32, 6, 14
    * - 500 ps
      - 0, 0, 0, 0
      - none
-     - 63, 63, 63, 63
+     - 58, 58, 58, 58
    * - 1,500 ps
      - 7,800, 5,000, 2,500, 0
      - 300
-     - 23, 52, 72, 12
+     - 30, 58, 78, 20
    * - 0 ps
      - 1,200, 7,800, 0, 3,900
      - 300
-     - 64, 40, 33, 36
+     - 70, 46, 38, 42
    * - 1,000 ps (middle)
      - 0, 700, 3,300, 7,100
      - 300
-     - 72, 44, 23, 31
+     - 78, 50, 30, 34
 
 The DELAYF model of the unit testbench adds 50 ps ahead of its taps, which
-makes these taps 2 lower than a model without that delay gives.
-The unit testbench also runs lane 0 late by 7.5, 7.7 and 7.9 ns and early by
-7.7 ns on lanes without jitter, with the clock edge in the middle of the bit.
+makes these taps 2 lower than a model without that delay gives. The unit
+testbench also runs lane 0 late by 7.5, 7.7 and 7.9 ns and early by 7.7 ns on
+lanes without jitter, with the clock edge in the middle of the bit.
 
+A second run of the unit testbench (``+lane_skew``) restarts the link 51 times
+and passes 20 frames after each restart. It covers lane 0 late by 7.84 and
+7.94 ns with lane 0 free of jitter and the others with 300 ps zones, and the
+other way round, eyes of exactly 200 ps on every lane with no skew and with
+lane 0 late by 7.8 ns, each at clock edges of 0 to 1,750 ps in steps of
+250 ps, and lane 0 early by 7.9 ns and late by 7.975 and 7.99 ns on a link
+without jitter.

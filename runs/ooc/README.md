@@ -151,3 +151,31 @@ with its copies in their three rectangles.
 
 The buffer, ingress, host interface and engine group were not run with the repair and the copy check. No
 hold figure is reported out of context.
+
+## Fourth round: ingress receiver after the lane-order change
+
+The ingress receiver was run again with the same options as the third round (`OOC_CLOCKS="rx_clk=167
+core_clk=120"`, seeds 1 to 4), on the RTL before the lane-order change (ed3beba) and on the RTL that
+centres lanes without jitter on their bits and settles an open lane order on the first frame (6aeac20,
+then 5c37e99). The run of 6aeac20 missed rx_clk on seed 2 at 148.02 MHz,
+through the datapath's decode of the word position into the 64-bit beat enables (0.94 ns of logic,
+5.82 ns of routing, 2.96 ns of it on the enable net). The slot enables are now decoded a cycle ahead.
+
+| RTL | LUT cells | FF | rx_clk per seed (MHz) | core_clk per seed (MHz) | Verdict at 167 MHz |
+|---|---|---|---|---|---|
+| ed3beba | 4,029 | | 163.53, 178.60, 164.34, 177.12 | 123.99, 133.33, 125.42, 132.50 | seeds 2 and 4 |
+| 5c37e99 | 4,437 | 2,166 | 170.85, 167.28, 161.60, 173.73 | 132.68, 132.61, 135.01, 126.01 | seeds 1, 2 and 4 |
+
+```
+ooc: seed 3 rx_clk 161.60 MHz against 167.00 MHz FAIL
+Info: 0.94 ns logic, 5.41 ns routing
+```
+
+Seed 3 misses on a path of one copy from its state through the centring sums to its working register,
+three LUT levels with two routes of 2.49 and 2.35 ns between cells that the placer spread across the
+receiver. Seed 1's worst path is the new tap comparison into the pair order register (1.94 ns of logic,
+3.91 ns of routing). A try that moved the copies' count restart off the phase vote gave 170.77, 168.95,
+157.48 and 167.34 MHz and was not kept. `ingress_seed3.png` shows seed 3's placement: copy A red, copy B
+green, copy C blue, other logic grey. The receiver grew by 408 LUT cells: the 28-bit lane history, the two
+look-ahead word multiplexers, the tap comparison and the offset checks of the three copies. The copy check
+was not run on these placements.

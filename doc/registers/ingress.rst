@@ -39,7 +39,8 @@ Register map
      - LANE_SELECT
      - read
      - Bit offset of lane k in bits 8k+2:8k, the deskew and bit rotation chosen
-       on the training words (0 to 7).
+       on the training words, or on the first frame where the lane order was
+       left open (0 to 7).
    * - 0x03
      - CRC_ERRORS
      - read
@@ -131,7 +132,8 @@ STATUS
 The lock flag, the phase, LANE_TAPS and LANE_SELECT cross from rx_clk. The
 last three are quasi-static, so while training runs a read can catch a value
 in mid-change. Once locked is set they are stable until the next retrain or
-restart. While held is set, rx_clk may be stopped and the rx_clk side is in
+restart, except that LANE_SELECT changes once, at the first frame, where the
+lane order was left open (see Training and relock). While held is set, rx_clk may be stopped and the rx_clk side is in
 reset, so locked and phase read zero, and LANE_TAPS and LANE_SELECT keep the
 last values that crossed.
 

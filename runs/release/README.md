@@ -67,3 +67,27 @@ mixed_long's beam 0 read -0.531% on the RTL of 018b1ce. Its window holds only 38
 64 to 2,047 bytes, and the README's known issues describe the bias of long packets at the window ends; the
 cause of the change was not looked into. Line coverage was not measured.
 
+
+## Run on the RTL of 5c37e99
+
+After the lane-order change of the ingress receiver, the six full-length cases were run on the top-level
+testbench of commit 40fa80c (RTL of 5c37e99, `make -C tb/top release`, five cases side by side), followed
+by line coverage over the 45 short cases on its coverage build. All six cases and all 45 coverage runs pass.
+
+| Case | Result | Worst beam rate error |
+|---|---|---|
+| line_rate_200_64_long | pass (80 s) | 0.016% |
+| line_rate_200_65_long | pass (91 s) | 0.019% |
+| line_rate_64_long | pass (116 s) | 0.056% |
+| line_rate_65_long | pass (127 s) | 0.028% |
+| mixed_long | pass (178 s) | 0.586% (beam 0, 119.297 of 120 Mb/s over 38 packets) |
+| fill_store | pass (1,593 s) | no rate check, 48,438 sent, 47,790 admitted and delivered |
+
+```
+coverage: 3844 of 4126 RTL lines, 93.2% (target 90%)
+fourstate: 2200 samples, 0 with an unknown control output
+```
+
+The four-state Icarus run (`make -C tb/top fourstate`) was run on the same RTL. The framing path of the
+receiver is four words longer than before, which moves packet timing by 32 ns and accounts for the small
+changes in the rate errors; mixed_long's worst beam is still beam 0 and its cause was not looked into.

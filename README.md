@@ -60,7 +60,7 @@ Figures name the commit of the RTL they were measured on.
 | Whole-design place and route | not possible, the design does not fit | |
 | Top-level testbench | 45 of 45 short cases pass (commit 40fa80c), among them every beam at 200 Mb/s from a backlog within 0.28% at 64 bytes and 0.37% at 65 bytes (line_rate_200_64, line_rate_200_65) | `tb/top/README.rst` |
 | Full-length cases | 6 of 6 pass (commit 40fa80c): every beam at 200 Mb/s from a backlog within 0.016% at 64 bytes and 0.019% at 65 bytes, the 64- and 65-byte line-rate cases within 0.056%, mixed_long within 0.586% of 120 Mb/s | `runs/release/README.md` |
-| Netlist smoke test | passes on the synthesized netlist of commit f2aafa3 and fails on its copy with beam_data[3] stuck low | `tb/top/README.rst` |
+| Netlist smoke test | passes on the synthesized netlist of commit 5c37e99 and fails on its copy with beam_data[3] stuck low | `tb/top/README.rst`, `runs/release/README.md` |
 | Four-state run | no unknown control output after reset in 2,200 samples (Icarus, commit 40fa80c) | `make -C tb/top fourstate` |
 | Line coverage | 93.2% of 4,126 RTL lines against 90% over the 45 short cases (commit 40fa80c) | `make -C tb/top coverage`, `runs/release/README.md` |
 
@@ -72,7 +72,7 @@ Each item gives its reason. The checks that fail in `make test` are also listed 
 2. **No whole-design place and route has run**, because the design does not fit. There is therefore no whole-design placement picture, Fmax or hold figure per clock, routed clock-crossing delay, whole-design copy check of the placement, or bitstream. The floorplan's zones are not yet drawn for the present unit sizes: on the netlist of f2aafa3 its pre-place step reports that the buffer's copies need 105 columns of the buffer zone's 98, so the zones must be redrawn once the engine groups shrink.
 3. **The engine group and the buffer manager miss their clocks out of context.** The engine group never routed (heap placement estimate 44 to 47 MHz against 120 MHz, router2 left about 3,800 overused wires after 25 minutes), because each copy computes every field of its working records in one next-state function. The buffer core reaches 84.6 and 86.4 MHz against 120 MHz and sram_clk 171.0 and 173.2 MHz against 177 MHz without copy regions; its worst paths are valid and ready chains between its copy groups, 80 to 90% routing. With its copies in regions the static placer failed to legalise three times in four and the core clock fell by about 17 MHz.
 4. **The ingress receiver misses the out-of-context target for rx_clk on one seed of four** (161.6 MHz against 167 MHz on seed 3, 167.3 to 173.7 MHz on the others, commit 5c37e99; the RTL before the lane-order change, ed3beba, missed on two seeds at 163.5 and 164.3 MHz). The worst paths are 3 to 4 LUT levels with 4 to 5.4 ns of routing between the copies' cells. Its training needs 295.7 us of idle words after a restart, 4 us inside the 300 us the router must send.
-5. **CI time depends on the buffer bench.** A dry run of `.ci/run` in a fresh clone of commit ab5105e with an empty HOME and Debian's python3 first on the PATH exited 0 after 739 s (12 min 19 s), with pack as the only known miss. The buffer unit testbench (736 s there, its Verilator and Icarus runs side by side, Icarus the longer) is the longest check, then the engine bench (578 s) and whole-design synthesis with pack (394 s).
+5. **CI time depends on the buffer bench.** A dry run of `.ci/run` in a fresh clone of commit 34b5239 with an empty HOME and Debian's python3 first on the PATH exited 0 after 740 s (12 min 20 s), with pack as the only known miss, while a netlist smoke test ran beside it. The buffer unit testbench (737 s there, its Verilator and Icarus runs side by side, Icarus the longer) is the longest check, then the engine bench (587 s), the host bench (382 s), whole-design synthesis with pack (353 s) and the ingress bench (321 s, its lane skew scenario beside its other runs).
 6. **The engine group's unit testbench checks enqueue backlog, not latency.** With the whole ingress on one beam while the other three run at 200 Mb/s, up to 6 offered enqueues of that beam wait (at most 16 allowed, the capacity of the dispatcher's FIFO and its output stage), because each beam holds one enqueue and takes none while its own decision runs; the specification gives no per-enqueue latency. The bench drives enqueues faster than the real dispatcher, which offers one descriptor every 8 cycles at most. Its case with a double error injected into a queue record 100 cycles after its enqueue starts its drain 40 cycles after the flip, because host accesses aligned to the cycle count let a decision's read, modify and write of that record overwrite the flipped bits unreported; such an upset inside a read, modify and write is lost without a report, though no state is lost.
 7. **Line coverage was measured over the short cases only.** 93.2% of the RTL's lines over the 45 short cases (commit 40fa80c); the full-length cases were not run with coverage, and the lines of the units not yet built do not exist to be counted.
 8. **The engine group departs from the design review in two places.** The active-group summary and the beam shaper tokens sit in each copy's LUT-RAM context, voted on read, rather than in voted flip-flops (review finding DR-27), and the upset hooks reach only the group's voted state, not the context RAM or the working registers. Its cycle budget misses the 183-cycle link bound by 1.1 cycles and, with remap steps and the later peak-rate shaper added, reaches 202.5 of 196 cycles at 230.

@@ -88,6 +88,8 @@ coverage: 3844 of 4126 RTL lines, 93.2% (target 90%)
 fourstate: 2200 samples, 0 with an unknown control output
 ```
 
-The four-state Icarus run (`make -C tb/top fourstate`) was run on the same RTL. The framing path of the
+The four-state Icarus run (`make -C tb/top fourstate`) was run on the same RTL, and the netlist smoke test
+(`make netlist`, 38 minutes) passed on the whole-design synthesis of 5c37e99 and failed, as it must, on
+its copy with beam_data[3] stuck low (packets of beam 3 lost). The framing path of the
 receiver is four words longer than before, which moves packet timing by 32 ns and accounts for the small
 changes in the rate errors; mixed_long's worst beam is still beam 0 and its cause was not looked into.

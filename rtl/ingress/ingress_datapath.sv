@@ -41,7 +41,6 @@ module ingress_datapath (
   logic        locked;
   logic [FRAMES-1:0] frame;
   logic [3:0]  slot_load;
-  logic        slot_clear;
   logic        first_word;
   logic        accept;
   logic        last_word;
@@ -73,6 +72,7 @@ module ingress_datapath (
   logic [3:0]  found;
   logic [11:0] position;
   logic [11:0] position_next;
+  logic [3:0]  found_next;
   logic [3:0]  steady;
   logic [7:0]  offset;
   logic [3:0]  fits;
@@ -125,21 +125,21 @@ module ingress_datapath (
   always_comb begin
     for (int k = 0; k < 4; k++) begin
       position_next[3*k +: 3] = '0;
+      found_next[k]           = 1'b0;
       for (int p = 7; p >= 0; p--)
-        if (recent[k][p +: 4] == TRAINING_A[4*k +: 4])
+        if (recent[k][p +: 4] == TRAINING_A[4*k +: 4]) begin
           position_next[3*k +: 3] = 3'(p);
+          found_next[k]           = 1'b1;
+        end
     end
   end
 
   always_ff @(posedge clk) begin
     position <= position_next;
+    found    <= found_next;
     for (int k = 0; k < 4; k++) begin
       alternating[k] <= recent[k][11:8] == ~recent[k][7:4];
       steady[k]      <= position_next[3*k +: 2] == position[3*k +: 2];
-      found[k]       <= 1'b0;
-      for (int p = 0; p < 8; p++)
-        if (recent[k][p +: 4] == TRAINING_A[4*k +: 4])
-          found[k] <= 1'b1;
     end
   end
 
@@ -291,7 +291,6 @@ module ingress_datapath (
     frame         <= control_frame;
     for (int i = 0; i < 4; i++)
       slot_load[i] <= control_locked && control_frame[FRAME_PAYLOAD] && control_position == 2'(i);
-    slot_clear    <= control_locked && control_frame[FRAME_PAYLOAD] && control_position == 2'd0;
     first_word    <= control_first_word;
     accept        <= control_accept;
     last_word     <= control_last_word;
@@ -316,7 +315,7 @@ module ingress_datapath (
     for (int i = 0; i < 4; i++) begin
       if (slot_load[i])
         beat[16*i +: 16] <= word_q;
-      else if (slot_clear)
+      else if (slot_load[0])
         beat[16*i +: 16] <= '0;
     end
     beat_ready <= slot_load[3] && !last_word;

@@ -49,9 +49,10 @@ Address    Register              Access  Content                                
 0x000022   ERROR_DOUBLE          R       uncorrectable reads counted over every unit, wrapping  0
 0x000023   ERROR_LOG_STATUS      R       bits 2:0 entries in the log (0 to 4),                  0
                                          bit 8 an entry was lost
-0x000024   ERROR_LOG_HEAD        R       oldest log entry: bit 31 valid, bit 30 entry failed    0
+0x000024   ERROR_LOG_HEAD        R       oldest log entry: bit 31 valid, bit 30 entry failed    bit 31 clear
                                          its check, bits 27:24 unit, bits 19:0 unit-local
-                                         address
+                                         address. Bits 30:0 have no meaning while bit 31
+                                         is clear
 0x000025   ERROR_LOG_POP         W       any write removes the oldest entry                     none
 0x000026   ERROR_CLEAR           W       bit 0 clears ERROR_CORRECTED and ERROR_LAST, bit 1     none
                                          clears ERROR_DOUBLE and the lost flag, bit 2 empties

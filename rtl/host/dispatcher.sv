@@ -350,7 +350,8 @@ module dispatcher (
   );
 
   // outputs
-  assign descriptor_ready = port.descriptor_ready;
+  // Take no descriptor in the first cycle of a core reset, before the copies have cleared.
+  assign descriptor_ready = port.descriptor_ready && !reset;
 
   assign lookup_done   = lookup_done_voted;
   assign lookup_mapped = lookup_result.mapped;

@@ -132,10 +132,10 @@ STATUS
 The lock flag, the phase, LANE_TAPS and LANE_SELECT cross from rx_clk. The
 last three are quasi-static, so while training runs a read can catch a value
 in mid-change. Once locked is set they are stable until the next retrain or
-restart, except that LANE_SELECT changes once, at the first frame, where the
-lane order was left open (see Training and relock). While held is set, rx_clk may be stopped and the rx_clk side is in
-reset, so locked and phase read zero, and LANE_TAPS and LANE_SELECT keep the
-last values that crossed.
+restart, except that LANE_SELECT can change once, at the start of frame that
+settles an open lane order (see Training and relock). While held is set,
+rx_clk may be stopped and the rx_clk side is in reset, so locked and phase read
+zero, and LANE_TAPS and LANE_SELECT keep the last values that crossed.
 
 Training and relock
 -------------------
@@ -171,11 +171,23 @@ receiver orders such a pair in one of three ways.
   the other's is the later one, because both sample their bits near the middle.
 * Otherwise the order stays open. The receiver takes the lowest-numbered lane
   as the reference and locks, because training words look the same in either
-  order. It watches the words ahead of framing for a start of frame in the
-  other order, and swaps the order there when the order taken shows a word
-  that is neither a training word nor a start of frame just before it. The
-  frame is taken in the new order, so no frame is lost. A good CRC in the order
-  taken closes the question.
+  order. It then watches the words ahead of framing in both orders. Where
+  training words give way to a start of frame, the right order shows a
+  training word and then the start of frame, while the other order shows a
+  word that is neither, one word earlier. The receiver keeps or swaps the
+  order there, before that start of frame is framed, so the frame is taken in
+  the right order. Frame content can look like training words and a start of
+  frame, so only two such places count: the first one after full training,
+  if at least 32 training words in both orders come before the lock, and any
+  one after at least 1,040 training words in both orders, more than a frame
+  can hold. Under the interface the first one is the router's first frame
+  after its idle words.
+
+A retrain or a reset that keeps the taps keeps the order of such a pair, and
+leaves it open only if no start of frame has settled it, as after a reset
+between full training and the first frame. A retrain after a lock in which no
+frame passed its CRC takes the other order, so a wrong order costs the frames
+up to the retrain that it causes. Full training forgets the order.
 
 Framing runs four words behind the training checks to leave time for the
 swap. The deskewed words must alternate A and B for 64 cycles before framing

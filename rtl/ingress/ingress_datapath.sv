@@ -36,8 +36,13 @@ module ingress_datapath (
   logic [15:0] word_delayed;
   logic [15:0] word_ahead;
   logic [15:0] word_swapped;
-  logic        stray_ahead;
-  logic        start_swapped;
+  logic [1:0]  class_ahead;
+  logic [1:0]  class_swapped;
+  logic        training_ahead;
+  logic        training_swapped;
+  logic        quiet_word;
+  logic        start_taken;
+  logic        start_other;
   logic        locked;
   logic [FRAMES-1:0] frame;
   logic [3:0]  slot_load;
@@ -84,7 +89,8 @@ module ingress_datapath (
   logic [11:0] pair_after_last;
   logic [15:0] later;
   logic [15:0] later_next;
-  logic [7:0]  tap_gap;
+  logic [31:0] taps_tied;
+  logic [15:0] tap_later;
   logic [3:0]  fits_delayed;
   logic [11:0] position_delayed;
   logic [3:0]  found_delayed;
@@ -171,24 +177,29 @@ module ingress_datapath (
   // centred tap is taken as the later one, because every lane is centred on its bit within one bit
   // of tap 0. Taps closer than TIE_TAPS do not tell, because a lane whose sweep holds one edge is
   // centred on half of a cut eye, so such a pair may be taken either way round.
+  always_ff @(posedge clk) begin
+    taps  <= control_taps;
+    order <= control_order;
+    for (int k = 0; k < 4; k++)
+      taps_tied[8*k +: 8] <= {1'b0, control_taps[7*k +: 7]} + 8'(TIE_TAPS);
+    for (int r = 0; r < 4; r++)
+      for (int k = 0; k < 4; k++)
+        tap_later[4*r + k] <= taps_tied[8*k +: 8] >= {1'b0, taps[7*r +: 7]};
+  end
+
   always_comb begin
     for (int r = 0; r < 4; r++)
       for (int k = 0; k < 4; k++) begin
-        tap_gap = {1'b0, taps[7*k +: 7]} - {1'b0, taps[7*r +: 7]};
         if (k == r)
           later_next[4*r + k] = 1'b0;
         else
           later_next[4*r + k] = order[pair_index(r, k)] ||
-                                (!order[pair_index(k, r)] &&
-                                 (!tap_gap[7] || tap_gap >= 8'(-TIE_TAPS)));
+                                (!order[pair_index(k, r)] && tap_later[4*r + k]);
       end
   end
 
-  always_ff @(posedge clk) begin
-    taps  <= control_taps;
-    order <= control_order;
+  always_ff @(posedge clk)
     later <= later_next;
-  end
 
   // deskew against the first lane
   always_comb begin
@@ -248,18 +259,25 @@ module ingress_datapath (
     training       <= (word == TRAINING_A || word == TRAINING_B) && word == ~word_delayed;
   end
 
-  // look for a start of frame in the other order of an ambiguous lane pair
-  // The lanes 4 bits apart swap their 4-bit offsets. A start of frame counts there only after a
-  // word that is neither training nor a start of frame in the order taken, which a link in that
-  // order shows just ahead of every start of frame.
+  // watch the words ahead of framing in both orders of an ambiguous lane pair
+  // The lanes 4 bits apart swap their 4-bit offsets. Where training words give way to a start of
+  // frame, the right order shows a training word and then the start of frame, and the other order
+  // already shows a word that is neither, one word earlier. The copies act on this only after a run
+  // of training words that no frame content can form.
   always_ff @(posedge clk) begin
     for (int k = 0; k < 4; k++) begin
       word_ahead[4*k +: 4]   <= 4'(recent[k] >> select[3*k +: 3]);
       word_swapped[4*k +: 4] <= 4'(recent[k] >> (select[3*k +: 3] ^ 3'b100));
     end
-    stray_ahead   <= word_ahead != START_OF_FRAME && word_ahead != TRAINING_A &&
-                     word_ahead != TRAINING_B;
-    start_swapped <= word_swapped == START_OF_FRAME && stray_ahead;
+    class_ahead      <= {word_ahead == TRAINING_B, word_ahead == TRAINING_A};
+    class_swapped    <= {word_swapped == TRAINING_B, word_swapped == TRAINING_A};
+    training_ahead   <= (word_ahead == TRAINING_A && class_ahead[1]) ||
+                        (word_ahead == TRAINING_B && class_ahead[0]);
+    training_swapped <= (word_swapped == TRAINING_A && class_swapped[1]) ||
+                        (word_swapped == TRAINING_B && class_swapped[0]);
+    quiet_word       <= training_ahead && training_swapped;
+    start_taken      <= training_ahead && !training_swapped && word_ahead == START_OF_FRAME;
+    start_other      <= training_swapped && !training_ahead && word_swapped == START_OF_FRAME;
   end
 
   // decode a header length from every pair of words
@@ -281,8 +299,9 @@ module ingress_datapath (
   end
 
   assign link = {alternating, offset, steady, pair_after & pair_after_last, aligned, candidate,
-                 ambiguous, stray, start_swapped, length_words, length_single, length_short,
-                 length_zero, start_of_frame, training, crc_valid, crc_good};
+                 ambiguous, stray, quiet_word, start_taken, start_other, length_words,
+                 length_single, length_short, length_zero, start_of_frame, training, crc_valid,
+                 crc_good};
 
   // register the control and its word
   // The vote stays out of the packing path, so the packing runs one cycle behind the copies.
@@ -424,7 +443,7 @@ endmodule
 
 // CRC remainder register
 // The register has a module of its own, so that synthesis maps its XOR trees for depth alone, and
-// takes its own copy of the word register, which keeps the word's wide fan-out off this path.
+// takes the word's share from its own register, which keeps the word's wide fan-out off this path.
 /* verilator lint_off DECLFILENAME */
 (* keep_hierarchy *)
 module ingress_crc_step (
@@ -436,15 +455,17 @@ module ingress_crc_step (
 );
   import ingress_pkg::*;
 
-  logic [15:0] word_q;
+  logic [31:0] word_term;
 
   // run the CRC over header, payload and pad
+  // The CRC is linear, so the word's share is taken a cycle ahead and only the remainder's share
+  // stays in the loop.
   always_ff @(posedge clk) begin
-    word_q <= word;
+    word_term <= crc32_word('0, word);
     if (start)
       crc <= '1;
     else if (step)
-      crc <= crc32_word(crc, word_q);
+      crc <= crc32_word(crc, '0) ^ word_term;
   end
 endmodule
 /* verilator lint_on DECLFILENAME */

@@ -56,6 +56,9 @@ module ingress_link_copy (
   logic        lock;
   logic        retrain;
   logic        step_tap;
+  logic        quiet_full;
+  logic        quiet_fresh;
+  logic        settle;
 
   tmr_vote #(.WIDTH($bits(link_feedback_t))) state_vote (
     .a    (state_a),
@@ -87,10 +90,12 @@ module ingress_link_copy (
     start_first   = voted.best_start[6:0];
     unclean_first = voted.first_unclean[6:0];
 
-    work_next.run_step  = &run_first ? run_first : run_first + 7'd1;
-    work_next.run_start = voted.tap - run_first;
-    work_next.longer    = run_first >= best_first;
-    work_next.first_eye = {unclean_first, 1'b0} >= {1'b0, best_first};
+    work_next.run_step     = &run_first ? run_first : run_first + 7'd1;
+    work_next.run_start    = voted.tap - run_first;
+    work_next.lane_clean   = voted.clean[0];
+    work_next.take_run     = voted.clean[0] && run_first >= best_first;
+    work_next.mark_unclean = !voted.clean[0] && &unclean_first;
+    work_next.first_eye    = {unclean_first, 1'b0} >= {1'b0, best_first};
 
     // Step back half an eye from a first unclean tap or forward half a run from its start, in one
     // adder with its carry in at bit 0. An eye of b taps before unclean tap u is centred at
@@ -123,8 +128,8 @@ module ingress_link_copy (
     // flag the lane steps and the ends of the counted steps a cycle ahead
     // Each flag acts in the cycle after the one it was taken in, and only while its phase is still
     // set, so the carry chain of the count stays off the phase and count logic. The lane fields are
-    // cleared from the second load cycle to the first settle cycle.
-    work_next.lane_clear    = voted.phase[LINK_LOAD];
+    // cleared one group a cycle in turn through the load phase, which keeps each clear net small.
+    work_next.lane_clear    = {4{voted.phase[LINK_LOAD]}} & (4'b0001 << voted.count[1:0]);
     work_next.evaluate_step = voted.phase[LINK_EVALUATE] && !voted.count[0];
     work_next.centre_step   = voted.phase[LINK_CENTRE_LOAD] && voted.count[1:0] == 2'd2 &&
                               !voted.count[CENTRE_BIT];
@@ -167,6 +172,7 @@ module ingress_link_copy (
       next.tap     = '0;
       next.quick   = 1'b0;
       next.trained = 1'b0;
+      next.swap    = 1'b0;
     end
 
     // let the new delay settle
@@ -189,16 +195,17 @@ module ingress_link_copy (
 
     // extend or end the lane's clean run
     // The run saturates at 127 for taps well below the nominal 25 ps, where a bit spans more than
-    // the 128 taps.
-    run_new     = voted.clean[0] ? state.working.run_step : '0;
+    // the 128 taps. The clean flags are still in the cycle before each evaluate step, so the lane's
+    // flag is taken from there.
+    run_new     = state.working.lane_clean ? state.working.run_step : '0;
     best_new    = best_first;
     start_new   = start_first;
     unclean_new = unclean_first;
-    if (voted.clean[0] && state.working.longer) begin
+    if (state.working.take_run) begin
       best_new  = state.working.run_step;
       start_new = state.working.run_start;
     end
-    if (!voted.clean[0] && &unclean_first)
+    if (state.working.mark_unclean)
       unclean_new = voted.tap;
     if (state.working.centre_step)
       start_new = state.working.centre;
@@ -231,10 +238,13 @@ module ingress_link_copy (
     end
 
     // clear the lane fields for a new sweep
-    if (state.working.lane_clear) begin
-      next.run_length    = '0;
-      next.best_length   = '0;
-      next.best_start    = '0;
+    if (state.working.lane_clear[0])
+      next.run_length = '0;
+    if (state.working.lane_clear[1])
+      next.best_length = '0;
+    if (state.working.lane_clear[2])
+      next.best_start = '0;
+    if (state.working.lane_clear[3]) begin
       next.first_unclean = '1;
       next.arrival_order = '0;
       next.last_clean    = '0;
@@ -278,12 +288,14 @@ module ingress_link_copy (
 
     // take the deskew found on the training words
     // A retrain keeps the taps and takes the first deskew seen in a gap between frames, because
-    // the link may carry traffic. Full training follows if none is seen.
+    // the link may carry traffic. Full training follows if none is seen. With the taps the
+    // retrain keeps the order of an open lane pair, and leaves it open only if no start of frame
+    // has settled it.
     if (voted.phase[LINK_ALIGN]) begin
       next.idle_seen = '0;
       if (link.aligned) begin
-        next.select    = link.candidate;
-        next.ambiguous = link.ambiguous;
+        next.select    = link.candidate ^ ({12{link.ambiguous && voted.swap}} & SWAP_OFFSETS);
+        next.ambiguous = link.ambiguous && (!voted.quick || voted.ambiguous);
       end
     end
     if (ended[LINK_ALIGN] && !link.aligned)
@@ -312,6 +324,7 @@ module ingress_link_copy (
     if (lock) begin
       next.failures = '0;
       next.quick    = 1'b0;
+      next.proven   = 1'b0;
     end
 
     // follow the frames
@@ -343,16 +356,34 @@ module ingress_link_copy (
       next.last_word  = voted.words_left == 10'd1;
     end
 
-    // settle an ambiguous lane order on the first frame
-    // Training words look the same in both orders of a lane pair 4 bits apart, so the order taken
-    // stands until a frame either passes its CRC or starts in the other order.
-    if (voted.phase[LINK_LOCKED] && voted.frame[FRAME_HUNT] && voted.ambiguous &&
-        link.start_swapped) begin
-      next.select    = voted.select ^ 12'b100_100_100_100;
+    // settle an open lane order where training words give way to a start of frame
+    // Frame content can look like training words and a start of frame, so only the first run after
+    // full training, which the router sends before any frame, or a run longer than any frame
+    // counts. The run is judged a cycle ahead, on the count before the word now seen. The count
+    // stops where it first has both bits set, so those bits tell that it is full.
+    quiet_full             = voted.quiet[QUIET_BIT] && voted.quiet[QUIET_STOP_BIT];
+    quiet_fresh            = voted.quiet[QUIET_BIT:FRESH_BIT] != '0;
+    work_next.settle_armed = voted.phase[LINK_LOCKED] && voted.ambiguous && link.quiet_word &&
+                             (quiet_full || voted.fresh);
+    settle                 = state.working.settle_armed && voted.phase[LINK_LOCKED] &&
+                             voted.frame[FRAME_HUNT] && voted.ambiguous && !link.quiet_word;
+    if (settle && (link.start_taken || link.start_other))
       next.ambiguous = 1'b0;
+    if (settle && link.start_other) begin
+      next.select = voted.select ^ SWAP_OFFSETS;
+      next.swap   = !voted.swap;
     end
+
+    // A full training lock counts as the start of a run only with training words well ahead of
+    // framing in both orders, so a frame already seen there leaves the order open.
+    next.fresh = (lock && !voted.quick && quiet_fresh && link.quiet_word) ||
+                 (voted.fresh && voted.phase[LINK_LOCKED] && link.quiet_word);
+    if (!(voted.phase[LINK_VERIFY] || voted.phase[LINK_LOCKED]) || !link.quiet_word)
+      next.quiet = '0;
+    else if (!quiet_full)
+      next.quiet = voted.quiet + 11'd1;
     if (link.crc_valid && link.crc_good)
-      next.ambiguous = 1'b0;
+      next.proven = 1'b1;
 
     // count bad frames and gap words
     garbage = voted.frame[FRAME_HUNT] && link.stray;
@@ -390,10 +421,14 @@ module ingress_link_copy (
       next.failures = {3'b0, failed};
     else if (failed)
       next.failures = voted.failures + 4'd1;
+    // An order that has carried no good frame since the lock is swapped for the realignment, so a
+    // wrong order of an open lane pair is undone by the retrain it causes.
     if (retrain) begin
       next.quick         = 1'b1;
       next.attempts      = '0;
       next.retrain_event = ~voted.retrain_event;
+      if (!voted.proven)
+        next.swap = !voted.swap;
     end
 
     // change phase
@@ -446,7 +481,9 @@ module ingress_link_copy (
     end
 
     // restart the count with every step
-    if (recover || ended != '0 || restart || lock || retrain ||
+    // A step flagged as ending in a phase that has just been left restarts the count once more,
+    // which only lengthens the new phase by a cycle, so the phase mask stays off this path.
+    if (recover || state.working.ending != '0 || restart || lock || retrain ||
         (voted.phase[LINK_ALIGN] && voted.quick && link.aligned))
       next.count = '0;
   end

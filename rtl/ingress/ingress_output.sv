@@ -40,6 +40,9 @@ module ingress_output (
                                          REGISTER_GAP_ERRORS[3:0], REGISTER_CRC_ERRORS[3:0]};
 
   logic                      beat_valid;
+  ingress_beat_t             beat;
+  logic [5:0]                beat_dscp;
+  logic                      output_valid;
   logic                      open;
   logic                      header_pending;
   logic [TERMINAL_WIDTH-1:0] terminal;
@@ -89,18 +92,18 @@ module ingress_output (
 
   always_ff @(posedge clk) begin
     beat_valid     <= 1'b0;
-    ingress_beat   <= '0;
+    beat           <= '0;
     truncated_seen <= 1'b0;
     orphan_seen    <= 1'b0;
     packet_seen    <= 1'b0;
 
     if (abort) begin
-      beat_valid               <= 1'b1;
-      ingress_beat.finish      <= 1'b1;
-      ingress_beat.terminal    <= terminal;
-      ingress_beat.length      <= length;
-      open                     <= 1'b0;
-      truncated_seen           <= 1'b1;
+      beat_valid     <= 1'b1;
+      beat.finish    <= 1'b1;
+      beat.terminal  <= terminal;
+      beat.length    <= length;
+      open           <= 1'b0;
+      truncated_seen <= 1'b1;
     end else if (flush) begin
       header_pending <= 1'b0;
     end else if (read_valid && read_data.header) begin
@@ -108,19 +111,18 @@ module ingress_output (
       length         <= read_data.data[10:0];
       header_pending <= 1'b1;
     end else if (read_valid && (header_pending || open)) begin
-      beat_valid              <= 1'b1;
-      ingress_beat.start      <= header_pending;
-      ingress_beat.finish     <= read_data.finish;
-      ingress_beat.good       <= read_data.finish && read_data.good;
-      ingress_beat.data       <= read_data.data;
-      ingress_beat.last_bytes <= read_data.finish ? length[2:0] : 3'd0;
-      ingress_beat.terminal   <= terminal;
-      ingress_beat.length     <= length;
-      if (header_pending)
-        ingress_beat.class_id <= dscp_class[2*dscp +: 2];
-      header_pending <= 1'b0;
-      open           <= !read_data.finish;
-      packet_seen    <= read_data.finish && read_data.good;
+      beat_valid      <= 1'b1;
+      beat.start      <= header_pending;
+      beat.finish     <= read_data.finish;
+      beat.good       <= read_data.finish && read_data.good;
+      beat.data       <= read_data.data;
+      beat.last_bytes <= read_data.finish ? length[2:0] : 3'd0;
+      beat.terminal   <= terminal;
+      beat.length     <= length;
+      beat_dscp       <= dscp;
+      header_pending  <= 1'b0;
+      open            <= !read_data.finish;
+      packet_seen     <= read_data.finish && read_data.good;
     end else if (read_valid) begin
       orphan_seen <= 1'b1;
     end
@@ -135,8 +137,19 @@ module ingress_output (
     end
   end
 
+  // look up the class a cycle later
+  // The 64-entry class table is too deep a multiplexer to follow the FIFO read in one cycle.
+  always_ff @(posedge clk) begin
+    output_valid <= beat_valid;
+    ingress_beat <= beat;
+    if (beat.start)
+      ingress_beat.class_id <= dscp_class[2*beat_dscp +: 2];
+    if (reset)
+      output_valid <= 1'b0;
+  end
+
   // keep the output quiet in the first cycle of a reset too
-  assign ingress_valid = beat_valid && !reset;
+  assign ingress_valid = output_valid && !reset;
 
   // note event toggles, ignoring the resets of a held link
   always_ff @(posedge clk) begin

@@ -26,6 +26,16 @@ package ingress_pkg;
   // centred taps closer than this leave the order of a lane pair 4 bits apart open
   localparam int TIE_TAPS = 24;
 
+  // training words in both orders that must come before a start of frame settling an open lane
+  // order, 2^QUIET_BIT + 2^QUIET_STOP_BIT (1,040) for more than any frame holds, or 2^FRESH_BIT at
+  // the first start of frame after full training
+  localparam int QUIET_BIT      = 10;
+  localparam int QUIET_STOP_BIT = 4;
+  localparam int FRESH_BIT      = 5;
+
+  // the other order of an open lane pair, bit 2 of every lane's offset
+  localparam logic [11:0] SWAP_OFFSETS = 12'b100_100_100_100;
+
   // Lane pair vectors hold one bit for each ordered pair of different lanes (r, k), which
   // pair_index places at 3r + k, less one where k is above r.
   function automatic int pair_index(input int r, input int k);
@@ -70,6 +80,10 @@ package ingress_pkg;
     logic [3:0]  last_clean;
     logic [11:0] select;
     logic        ambiguous;
+    logic        swap;
+    logic        fresh;
+    logic        proven;
+    logic [10:0] quiet;
     logic [FRAMES-1:0] frame;
     logic [9:0]  words_left;
     logic        last_word;
@@ -100,16 +114,19 @@ package ingress_pkg;
     logic        first_word;
     logic [PHASES-1:0] ending;
     logic        verify_check;
-    logic        lane_clear;
+    logic [3:0]  lane_clear;
     logic        lane_rotate;
     logic        evaluate_step;
     logic        order_capture;
     logic        centre_step;
+    logic        settle_armed;
     logic [6:0]  tap_next;
     logic [3:0]  tap_match;
     logic [6:0]  run_step;
     logic [6:0]  run_start;
-    logic        longer;
+    logic        lane_clean;
+    logic        take_run;
+    logic        mark_unclean;
     logic        first_eye;
     logic [6:0]  centre;
   } link_working_t;
@@ -155,7 +172,9 @@ package ingress_pkg;
     logic [11:0] candidate;
     logic        ambiguous;
     logic        stray;
-    logic        start_swapped;
+    logic        quiet_word;
+    logic        start_taken;
+    logic        start_other;
     logic [9:0]  length_words;
     logic        length_single;
     logic        length_short;

@@ -53,7 +53,7 @@ Figures name the commit of the RTL they were measured on.
 | Planted bugs | 4 of 4 caught | `tests/cases/planted_bugs.tsv` |
 | Copy check | conclusive on out-of-context placements with the pre-route repair; its self-test passes and fails on each of eight bad inputs | `runs/ooc/README.md`, third round |
 | Dispatcher, host interface, framer timing | met out of context a third above their clocks (commits 932ffdf, ba7e9c7) | `runs/ooc/README.md` |
-| Ingress timing | rx_clk met out of context a third above its clock on seeds 1, 2 and 4 (170.9, 167.3, 173.7 MHz against 167 MHz), missed on seed 3 (161.6 MHz); core_clk met on all four (commit 5c37e99) | `runs/ooc/README.md`, fourth round |
+| Ingress timing | met out of context a third above its clocks on seeds 1 to 4: rx_clk 185.5, 174.1, 181.4, 180.4 MHz against 167 MHz, core_clk 140.8, 140.4, 146.4, 139.3 MHz against 120 MHz (commit a004de4) | `runs/ooc/README.md`, fifth round |
 | Engine group timing | no seed routed out of context, heap placement estimate 44 to 47 MHz against 120 MHz (commit fab5dca) | `runs/ooc/README.md`, third round |
 | Buffer timing | core 84.6 and 86.4 MHz against 120 MHz, sram 171.0 and 173.2 MHz against 177 MHz out of context without copy regions, lower with them (commit f2aafa3) | `runs/ooc/README.md`, third round |
 | Whole-design size | 92,101 LUT cells of 83,640 (110%), 41,902 flip-flops and 138 EBRs, does not fit (commit 5c37e99) | `make pack`, breakdown in `runs/area/README.md` |
@@ -71,7 +71,7 @@ Each item gives its reason. The checks that fail in `make test` are also listed 
 1. **The whole design does not fit the device.** 92,101 TRELLIS_COMB cells of 83,640 (110%), with 41,902 flip-flops and 138 EBRs, at commit 5c37e99 (`make pack`), up from 91,668 at ab5105e and 89,453 (106%) at commit f2aafa3, because the mends since then added logic. Out of context each engine group grew by 290 LUT4, the buffer by 196 TRELLIS_COMB for its read queue, each framer by 31 LUT4 and the ingress receiver by 93 LUT4 and then by 408 TRELLIS_COMB for the lane-order change (`runs/ooc/README.md`, fourth round); the other 1,200 or so cells were not broken down, and the buffer's charge-RAM walk and error addresses were not measured on their own. At f2aafa3 the two engine groups hold 47,262 of it (23,631 each), the buffer manager 17,887 and the eight framers 14,120. Local cuts in every unit gave about 10% this round; `runs/area/README.md` (third round) shows why the engine group needs its sequencer copy rebuilt to a LUT budget (step E3) and gives the next steps for the buffer and the framers. The designs of the two largest steps are written and reviewed but not built: Engine group sequencer datapath (12,486 LUTs a group estimated, above its 12,000 limit, and its worst-case cycle budget misses the link and framer bounds) and Shared framer control (about 8,830 LUTs for the eight framers). With both the design would pack to about 62,000 LUTs (74%).
 2. **No whole-design place and route has run**, because the design does not fit. There is therefore no whole-design placement picture, Fmax or hold figure per clock, routed clock-crossing delay, whole-design copy check of the placement, or bitstream. The floorplan's zones are not yet drawn for the present unit sizes: on the netlist of f2aafa3 its pre-place step reports that the buffer's copies need 105 columns of the buffer zone's 98, so the zones must be redrawn once the engine groups shrink.
 3. **The engine group and the buffer manager miss their clocks out of context.** The engine group never routed (heap placement estimate 44 to 47 MHz against 120 MHz, router2 left about 3,800 overused wires after 25 minutes), because each copy computes every field of its working records in one next-state function. The buffer core reaches 84.6 and 86.4 MHz against 120 MHz and sram_clk 171.0 and 173.2 MHz against 177 MHz without copy regions; its worst paths are valid and ready chains between its copy groups, 80 to 90% routing. With its copies in regions the static placer failed to legalise three times in four and the core clock fell by about 17 MHz.
-4. **The ingress receiver misses the out-of-context target for rx_clk on one seed of four** (161.6 MHz against 167 MHz on seed 3, 167.3 to 173.7 MHz on the others, commit 5c37e99; the RTL before the lane-order change, ed3beba, missed on two seeds at 163.5 and 164.3 MHz). The worst paths are 3 to 4 LUT levels with 4 to 5.4 ns of routing between the copies' cells. Its training needs 295.7 us of idle words after a restart, 4 us inside the 300 us the router must send.
+4. **Ingress training time:** full training needs 295.7 us of idle words after a restart, 4 us inside the 300 us the router must send.
 5. **CI time depends on the buffer bench.** A dry run of `.ci/run` in a fresh clone of commit 34b5239 with an empty HOME and Debian's python3 first on the PATH exited 0 after 740 s (12 min 20 s), with pack as the only known miss, while a netlist smoke test ran beside it. The buffer unit testbench (737 s there, its Verilator and Icarus runs side by side, Icarus the longer) is the longest check, then the engine bench (587 s), the host bench (382 s), whole-design synthesis with pack (353 s) and the ingress bench (321 s, its lane skew scenario beside its other runs).
 6. **The engine group's unit testbench checks enqueue backlog, not latency.** With the whole ingress on one beam while the other three run at 200 Mb/s, up to 6 offered enqueues of that beam wait (at most 16 allowed, the capacity of the dispatcher's FIFO and its output stage), because each beam holds one enqueue and takes none while its own decision runs; the specification gives no per-enqueue latency. The bench drives enqueues faster than the real dispatcher, which offers one descriptor every 8 cycles at most. Its case with a double error injected into a queue record 100 cycles after its enqueue starts its drain 40 cycles after the flip, because host accesses aligned to the cycle count let a decision's read, modify and write of that record overwrite the flipped bits unreported; such an upset inside a read, modify and write is lost without a report, though no state is lost.
 7. **Line coverage was measured over the short cases only.** 93.2% of the RTL's lines over the 45 short cases (commit 40fa80c); the full-length cases were not run with coverage, and the lines of the units not yet built do not exist to be counted.
@@ -81,7 +81,7 @@ Each item gives its reason. The checks that fail in `make test` are also listed 
 11. **Exposures beyond the specification's list:** between the ingress CRC check and the SRAM check bits (the ingress datapath registers, the 16-entry ingress FIFO, the output-stage beats and the buffer staging RAM) and in the framer data FIFO and its nibble shifter, an upset corrupts one packet that still leaves with a good CRC and is not counted. Carrying the received CRC to a second check before SECDED encoding, and parity on the framer FIFO words, would close them; both change interfaces and need review. The framer's frame-error flag, its core-side host job registers and the buffer's counters are single.
 12. **Terminal DRR keeps a waiting terminal's turn, so a beam can idle.** A current terminal whose queues all wait for their link return keeps its turn and its group leaves the choice, so a beam whose only active group waits sends nothing until the return arrives (in the engine bench, 400 decisions took 72,216 cycles instead of 40,836 with a 150-cycle link delay; four beams of one group at 200 Mb/s stayed within 0.7% of their rate at top level). No case checks the turn end that a flush of the current terminal's last queue causes. A host write of IN_USE 0 to a group's current terminal does not clear the group's current terminal in the RTL, while the reference model clears it.
 13. **Cells leak until a core reset** behind a failed link return (the queue is flushed but its cells stay charged) and when a dispatcher FIFO word fails its check. The audit would show them once the scrubber exists. A packet cut by a failed link gives its unwritten FIFO room back through its drop marker, which the framer skips at about 4 tx cycles a word (up to 13 us for a long packet); a double error in the bookkeeping FIFO entry or the read-context row that carries the count can still leave FIFO_WORDS unbalanced.
-14. **Ingress limits:** a retrain or a realignment after a reset needs idle word pairs between frames, so near 1.6 Gb/s of payload it can take longer than the 6 us measured at 1.4 Gb/s. A lane pair about one word apart whose order the sweep does not show, and whose centred taps lie within 24 taps, is locked in a provisional order and settled on the first frame, so a link that has carried only training words may report locked in the wrong order (harmless, since training words read the same either way). By reasoning, not seen in any run: the swap is missed and that frame lost when the word two ahead of its start of frame is the CRC of a frame sent one idle word before and its nibbles on one group of lanes match the start of frame (at most 1 in 16 such frames), and the next frame then settles the order; while the order is open, a 16-bit match of the start of frame formed by header and payload words ahead of framing can swap a right order, after which frames are lost until the retrain that follows; a lane whose sweep holds only one of its edges is centred on a cut eye, up to about 8 taps from the middle of its bit. The unit bench models jitter as a random level held across a zone with hard edges, not as a distribution with tails. A clock loss that starts and ends inside a core, PLL, board or rx reset is not seen.
+14. **Ingress limits:** a retrain or a realignment after a reset needs idle word pairs between frames, so near 1.6 Gb/s of payload it can take longer than the 6 us measured at 1.4 Gb/s. A lane pair about one word apart whose order the sweep does not show, and whose centred taps lie within 24 taps, is locked in a provisional order and settled at the first start of frame after full training, so a link that has carried only training words may report locked in the wrong order (harmless, since training words read the same either way). That start of frame settles the order only because the interface has the router send idle words, not frames, when full training ends; a frame that starts within 32 words of the lock leaves the order open. By reasoning, not seen in any run: after such an early frame, or when a reset that keeps the taps falls between full training and the first frame, the order is still open, and a wrong order then loses the frames up to the retrain it causes (eight bad frames), after which the other order is taken, unless a run of 1,040 training words settles it first; the same retrain swaps a right order when eight frames in a row fail after a lock before any passes, so a burst of link errors there costs eight more frames; a single upset in the data path's order flags in the cycle of the deciding start of frame can settle the wrong order, which also lasts until that retrain; a lane whose sweep holds only one of its edges is centred on a cut eye, up to about 8 taps from the middle of its bit. The unit bench models jitter as a random level held across a zone with hard edges, not as a distribution with tails. A clock loss that starts and ends inside a core, PLL, board or rx reset is not seen.
 15. **Buffer limits:** a frame whose start beat arrives while the previous admission is still open (up to 17 cycles) is refused, which leaves about 11 cycles of margin at 64 bytes; the event counters can undercount a burst of more than 3 events of one kind within about 12 cycles; a double error in a read-context row is counted but the step goes ahead with the row as read.
 16. **Scrub exceptions:** the dispatcher's engine FIFO RAM has no scrub slot, and the host error log scrubs itself at a fixed pace with a push cancelling the write-back.
 17. **The cut-frame charge rests on two timing assumptions.** The framer charges a cut frame what a modulator decoding the pins takes, and for a flush it assumes that the gearing reset lands in the flush's first tx cycle, as the reset sequencer delivers them (a flush without the gearing reset gave 70 wrong charges in 143 cuts of an experiment bench). It counts the last nibble before a flush as received because all four of its bits were on the pins; a modulator that needs the next rising edge to complete a nibble would disagree at that one position. The framer met tx_clk at 130.12 and 129.23 MHz against 100 MHz out of context on seeds 1 and 2 with the new charge, run before the FIFO room change of the same commit (aaac724) was merged.
@@ -94,7 +94,7 @@ Each item gives its reason. The checks that fail in `make test` are also listed 
 24. **Alarm limits:** alarm_n is a combinational mix of the reset_n pin, a ref_clk level and core_clk signals, and nothing rules out a glitch at the moments its inputs switch; an ingress clock absent from power-up raises no alarm and shows only as STATUS bit 2 clear, because no loss is ever counted; the lock-loss counts in STATUS wrap at 16; ALARM_EVENT bits 0 to 2 are mostly one-cycle pulses, so a read usually shows 0 there; the testbench's alarm pin check takes no samples while ref_clk is stopped, and the lock-event path has no unit-bench case.
 25. **Error log addresses:** the read-context RAM, the write-side FIFOs and the command stream report their RAM with entry 0, because their addresses are not brought out of their units.
 26. **The beam link timing budget is assumed throughout.** Its output skew between two ODDRX2F of one bank (±0.16 ns) comes from an example at 400 MHz in Lattice's high-speed I/O note, not from the data sheet for speed grade 8, and the jitter, the edge-clock skew between banks 2 and 3, the tx_clk insertion difference and the modulator's tolerance are assumed; nextpnr does not report the word clock against the edge clock, and no routed design exists to check it on.
-27. **Two reset times in a sweep of reset_tx copies fail.** Of 36 copies of the reset_tx case with the tx or core reset moved (not committed), a core reset at one time loses 20 packets sent just after the case's 20 us excuse window, and at another the harness reports a descriptor taken in core reset. Both fail alike with the model of the modulator before cut frames were decoded, so they are not modulator faults; their cause was not looked into.
+27. **Two reset times in a sweep of reset_tx copies fail.** Of 36 copies of the reset_tx case with the tx or core reset moved (not committed), a core reset at one time loses 20 packets sent just after the case's 20 us excuse window, and at another the harness reports a descriptor taken in core reset. Both fail alike with the model of the modulator before cut frames were decoded, so they are not modulator faults. The second matches a fault found since in the short case host_status: the dispatcher could take a descriptor in the first cycle of a core reset, which is now masked (bc79794). The sweep was not run again, and the first failure was not looked into.
 28. **Checks added this round with known limits:** the framer bench's cut sweep runs only its 228-byte series in Icarus (the full sweep would take about 9 minutes there), and once a charge is wrong its overrun check fails at every later point and can show at most 192 bytes over; the reference model's DRR round test, over 200 packets a terminal, would allow an end ratio of about 2.8 to 7 although it checks the rounds after every decision; drr_share releases its beam six times, because decisions outpace link returns only until the framer FIFO fills, about 45 us after a release; the top-level harness gives every lane one transition zone, placed after the edge, so lanes of different jitter near one word of skew are run only in the ingress unit bench; the read-upset injection and the double link copy injection of the top-level harness reach into the SRAM model's internals and work on SRAM 0 at its first read stage only.
 
 ## Layout

@@ -179,3 +179,49 @@ receiver. Seed 1's worst path is the new tap comparison into the pair order regi
 green, copy C blue, other logic grey. The receiver grew by 408 LUT cells: the 28-bit lane history, the two
 look-ahead word multiplexers, the tap comparison and the offset checks of the three copies. The copy check
 was not run on these placements.
+
+## Fifth round: ingress receiver after the run-based lane-order settling
+
+The ingress receiver was run with the options of the third round (`OOC_CLOCKS="rx_clk=167
+core_clk=120"`, seeds 1 to 4) on 67f6265, on the RTL that settles an open lane order only after a
+run of training words in both orders (first step), and on the RTL of a004de4 after the timing
+repairs below. The run of fda6070 reproduces the third-round figures exactly.
+
+| RTL | LUT cells | FF | rx_clk per seed (MHz) | core_clk per seed (MHz) | Verdict |
+|---|---|---|---|---|---|
+| fda6070 (third round) | 3,943 | | 167.87, 171.64, 182.25, 188.64 | 136.37, 131.48, 132.22, 136.78 | met |
+| 67f6265 | 4,443 | 2,166 | 163.61, 169.64, 178.95, 166.09 | 137.16, 116.95, 130.07, 141.22 | rx missed on seeds 1 and 4, core on seed 2 |
+| first step | 4,647 | 2,215 | 139.18, 147.91, 156.37, 138.43 | 137.02, 137.95, 123.79, 129.07 | rx missed on all seeds |
+| a004de4 | 4,641 | 2,380 | 185.53, 174.09, 181.42, 180.44 | 140.75, 140.43, 146.43, 139.31 | met |
+
+```
+ERROR: Max frequency for clock   'rx_clk': 163.61 MHz (FAIL at 167.00 MHz)      67f6265, seed 1
+Info: 1.40 ns logic, 4.71 ns routing
+Info: Max frequency for clock   'rx_clk': 174.09 MHz (PASS at 167.00 MHz)      a004de4, seed 2
+Info: 0.75 ns logic, 4.99 ns routing
+```
+
+On 67f6265 the worst rx_clk paths ran from the phase through each copy's step-end mask to the
+synchronous reset of the count, and the worst core_clk path (seed 2) from the packet FIFO's read
+data through the 64-entry class table, eight LUT levels. In the first step the run count's
+comparisons became carry chains in front of the settle logic and of the count's own reset.
+Each later path was read off the routed reports of the seed that failed, and fixed in the RTL:
+
+* The run count stops at 1,040, so its full flag is two bits, and whether a departure may settle
+  the order is judged a cycle ahead.
+* The tie margin of the tap comparison is added a cycle ahead, which leaves one carry chain per
+  pair instead of a subtraction and a comparison.
+* One working register cleared the 130 lane-field registers of a copy through their reset inputs,
+  with 5.99 ns of routing on seed 2. The fields are now cleared one group a cycle through the load
+  phase.
+* The count restart no longer masks the step-end flags with the phase, because a flag left from a
+  phase just left only lengthens the new phase by a cycle.
+* The CRC register takes the word's share a cycle ahead, since the CRC is linear.
+* The evaluate step takes the lane's clean flag and its two comparisons from the cycle before,
+  where the clean flags are still, so the vote of the clean flags is off the lane-field paths.
+* The output stage looks the class up a cycle after the FIFO read, one more cycle of ingress latency.
+
+The worst rx_clk path of the final RTL is the lane rotate flag's fan-out to the lane fields (seed 2,
+0.75 ns of logic, 4.99 ns of routing). `ingress_a004de4_seed4.png` shows seed 4: copy A red, copy B
+green, copy C blue, other logic grey. The copy check was not run on these placements, and no hold
+figure is reported out of context.

@@ -183,11 +183,12 @@ receiver orders such a pair in one of three ways.
   can hold. Under the interface the first one is the router's first frame
   after its idle words.
 
-A retrain or a reset that keeps the taps keeps the order of such a pair, and
-leaves it open only if no start of frame has settled it, as after a reset
-between full training and the first frame. A retrain after a lock in which no
-frame passed its CRC takes the other order, so a wrong order costs the frames
-up to the retrain that it causes. Full training forgets the order.
+A retrain or a reset that keeps the taps takes the order last taken for such
+a pair, and the order stays open, so only a run of 1,040 training words can
+change it then. A retrain after a lock in which no frame passed its CRC takes
+the other order, so a wrong order costs the frames up to the retrain that it
+causes. Full training forgets the order and starts again from the
+lowest-numbered lane.
 
 Framing runs four words behind the training checks to leave time for the
 swap. The deskewed words must alternate A and B for 64 cycles before framing

@@ -289,13 +289,12 @@ module ingress_link_copy (
     // take the deskew found on the training words
     // A retrain keeps the taps and takes the first deskew seen in a gap between frames, because
     // the link may carry traffic. Full training follows if none is seen. With the taps the
-    // retrain keeps the order of an open lane pair, and leaves it open only if no start of frame
-    // has settled it.
+    // retrain keeps the order last taken for an open lane pair, which stays open.
     if (voted.phase[LINK_ALIGN]) begin
       next.idle_seen = '0;
       if (link.aligned) begin
         next.select    = link.candidate ^ ({12{link.ambiguous && voted.swap}} & SWAP_OFFSETS);
-        next.ambiguous = link.ambiguous && (!voted.quick || voted.ambiguous);
+        next.ambiguous = link.ambiguous;
       end
     end
     if (ended[LINK_ALIGN] && !link.aligned)

@@ -93,8 +93,9 @@ module ingress_link_copy (
     work_next.run_step     = &run_first ? run_first : run_first + 7'd1;
     work_next.run_start    = voted.tap - run_first;
     work_next.lane_clean   = voted.clean[0];
-    work_next.take_run     = voted.clean[0] && run_first >= best_first;
-    work_next.mark_unclean = !voted.clean[0] && &unclean_first;
+    work_next.take_run     = voted.phase[LINK_EVALUATE] && voted.clean[0] &&
+                             run_first >= best_first;
+    work_next.mark_unclean = voted.phase[LINK_EVALUATE] && !voted.clean[0] && &unclean_first;
     work_next.first_eye    = {unclean_first, 1'b0} >= {1'b0, best_first};
 
     // Step back half an eye from a first unclean tap or forward half a run from its start, in one
@@ -211,16 +212,16 @@ module ingress_link_copy (
       start_new = state.working.centre;
 
     // rotate the lanes, the lane in work taking its new fields
+    // A centre step keeps the best length and the first unclean tap, because their updates are
+    // flagged only in the evaluate phase.
     if (state.working.lane_rotate) begin
-      next.best_length   = {best_first, voted.best_length[27:7]};
+      next.best_length   = {best_new, voted.best_length[27:7]};
       next.best_start    = {start_new, voted.best_start[27:7]};
-      next.first_unclean = {unclean_first, voted.first_unclean[27:7]};
+      next.first_unclean = {unclean_new, voted.first_unclean[27:7]};
     end
     if (state.working.evaluate_step) begin
-      next.clean         = {voted.clean[0], voted.clean[3:1]};
-      next.run_length    = {run_new, voted.run_length[27:7]};
-      next.best_length   = {best_new, voted.best_length[27:7]};
-      next.first_unclean = {unclean_new, voted.first_unclean[27:7]};
+      next.clean      = {voted.clean[0], voted.clean[3:1]};
+      next.run_length = {run_new, voted.run_length[27:7]};
     end
 
     // keep the order of each lane pair that was clean at this tap

@@ -53,7 +53,7 @@ Figures name the commit of the RTL they were measured on.
 | Planted bugs | 4 of 4 caught | `tests/cases/planted_bugs.tsv` |
 | Copy check | conclusive on out-of-context placements with the pre-route repair; its self-test passes and fails on each of eight bad inputs | `runs/ooc/README.md`, third round |
 | Dispatcher, host interface, framer timing | met out of context a third above their clocks (commits 932ffdf, ba7e9c7) | `runs/ooc/README.md` |
-| Ingress timing | met out of context a third above its clocks on seeds 1 to 4: rx_clk 185.5, 174.1, 181.4, 180.4 MHz against 167 MHz, core_clk 140.8, 140.4, 146.4, 139.3 MHz against 120 MHz (commit a004de4) | `runs/ooc/README.md`, fifth round |
+| Ingress timing | met out of context a third above its clocks on seeds 1 to 4: rx_clk 180.4, 182.6, 172.7, 173.8 MHz against 167 MHz, core_clk 156.5, 127.5, 131.7, 144.2 MHz against 120 MHz (commit 8646858) | `runs/ooc/README.md`, fifth round |
 | Engine group timing | no seed routed out of context, heap placement estimate 44 to 47 MHz against 120 MHz (commit fab5dca) | `runs/ooc/README.md`, third round |
 | Buffer timing | core 84.6 and 86.4 MHz against 120 MHz, sram 171.0 and 173.2 MHz against 177 MHz out of context without copy regions, lower with them (commit f2aafa3) | `runs/ooc/README.md`, third round |
 | Whole-design size | 92,101 LUT cells of 83,640 (110%), 41,902 flip-flops and 138 EBRs, does not fit (commit 5c37e99) | `make pack`, breakdown in `runs/area/README.md` |

@@ -184,8 +184,8 @@ was not run on these placements.
 
 The ingress receiver was run with the options of the third round (`OOC_CLOCKS="rx_clk=167
 core_clk=120"`, seeds 1 to 4) on 67f6265, on the RTL that settles an open lane order only after a
-run of training words in both orders (first step), and on the RTL of a004de4 after the timing
-repairs below. The run of fda6070 reproduces the third-round figures exactly.
+run of training words in both orders (first step), and on the RTL after the timing repairs below
+(a004de4, then 5478966 and 8646858). The run of fda6070 reproduces the third-round figures exactly.
 
 | RTL | LUT cells | FF | rx_clk per seed (MHz) | core_clk per seed (MHz) | Verdict |
 |---|---|---|---|---|---|
@@ -193,12 +193,16 @@ repairs below. The run of fda6070 reproduces the third-round figures exactly.
 | 67f6265 | 4,443 | 2,166 | 163.61, 169.64, 178.95, 166.09 | 137.16, 116.95, 130.07, 141.22 | rx missed on seeds 1 and 4, core on seed 2 |
 | first step | 4,647 | 2,215 | 139.18, 147.91, 156.37, 138.43 | 137.02, 137.95, 123.79, 129.07 | rx missed on all seeds |
 | a004de4 | 4,641 | 2,380 | 185.53, 174.09, 181.42, 180.44 | 140.75, 140.43, 146.43, 139.31 | met |
+| 5478966 | 4,641 | 2,380 | 144.59, 160.33, 174.37, 187.97 | 156.52, 151.75, 156.91, 152.02 | rx missed on seeds 1 and 2 |
+| 8646858 | 4,608 | 2,380 | 180.41, 182.55, 172.65, 173.76 | 156.47, 127.53, 131.70, 144.18 | met |
 
 ```
 ERROR: Max frequency for clock   'rx_clk': 163.61 MHz (FAIL at 167.00 MHz)      67f6265, seed 1
 Info: 1.40 ns logic, 4.71 ns routing
-Info: Max frequency for clock   'rx_clk': 174.09 MHz (PASS at 167.00 MHz)      a004de4, seed 2
-Info: 0.75 ns logic, 4.99 ns routing
+ERROR: Max frequency for clock   'rx_clk': 144.59 MHz (FAIL at 167.00 MHz)      5478966, seed 1
+Info: 0.75 ns logic, 6.16 ns routing
+Info: Max frequency for clock   'rx_clk': 172.65 MHz (PASS at 167.00 MHz)      8646858, seed 3
+Info: 1.12 ns logic, 4.68 ns routing
 ```
 
 On 67f6265 the worst rx_clk paths ran from the phase through each copy's step-end mask to the
@@ -220,8 +224,15 @@ Each later path was read off the routed reports of the seed that failed, and fix
 * The evaluate step takes the lane's clean flag and its two comparisons from the cycle before,
   where the clean flags are still, so the vote of the clean flags is off the lane-field paths.
 * The output stage looks the class up a cycle after the FIFO read, one more cycle of ingress latency.
+* 5478966 changed only how a quick realignment leaves the order open, and its placement put the
+  evaluate step flag's fan-out across 16 rows of one copy (2.88 and 3.16 ns on seed 1). The best
+  length and first unclean tap now take their new values through the rotate multiplexer alone
+  (8646858), so the evaluate flag drives only the run lengths and the clean flags.
 
-The worst rx_clk path of the final RTL is the lane rotate flag's fan-out to the lane fields (seed 2,
-0.75 ns of logic, 4.99 ns of routing). `ingress_a004de4_seed4.png` shows seed 4: copy A red, copy B
-green, copy C blue, other logic grey. The copy check was not run on these placements, and no hold
+The seeds spread widely for small changes (139 to 188 MHz on rx_clk across these runs), because
+every worst path is 70 to 85% routing between cells that the placer spreads over 10 to 20 rows. The
+worst rx_clk path of 8646858 runs from copy C's voted step count through the centring's tap match
+(seed 3, 1.12 ns of logic, 4.68 ns of routing), and its worst core_clk path through the counter
+RAM's adder (seed 2). `ingress_8646858_seed3.png` shows seed 3: copy A red, copy B green, copy C
+blue, other logic grey. The copy check was not run on these placements, and no hold
 figure is reported out of context.

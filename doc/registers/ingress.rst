@@ -132,8 +132,8 @@ STATUS
 The lock flag, the phase, LANE_TAPS and LANE_SELECT cross from rx_clk. The
 last three are quasi-static, so while training runs a read can catch a value
 in mid-change. Once locked is set they are stable until the next retrain or
-restart, except that LANE_SELECT can change once, at the start of frame that
-settles an open lane order (see Training and relock). While held is set,
+restart, except that LANE_SELECT can change once in each lock, at the start of
+frame that settles an open lane order (see Training and relock). While held is set,
 rx_clk may be stopped and the rx_clk side is in reset, so locked and phase read
 zero, and LANE_TAPS and LANE_SELECT keep the last values that crossed.
 
@@ -312,3 +312,13 @@ other way round, eyes of exactly 200 ps on every lane with no skew and with
 lane 0 late by 7.8 ns, each at clock edges of 0 to 1,750 ps in steps of
 250 ps, and lane 0 early by 7.9 ns and late by 7.975 and 7.99 ns on a link
 without jitter.
+
+A third run (``+lane_order``) covers lane pairs one word apart whose order
+stays open, on links without jitter. Lane 3 is late by 7.975 to 7.985 ns and
+the first frame's header and payload form a start of frame in the other
+order. Lane 0 is late by 7.98 ns, and after a retrain the frames come one
+idle word apart with CRCs that form a start of frame in the wrong order. A
+frame holds training words and a start of frame in the other order, sent
+first after lock and again after a retrain, and a retrain before the first
+frame must take the other order. Every good frame that starts after the lock
+must arrive, and LANE_SELECT must not change where the order was right.

@@ -124,9 +124,15 @@ module ingress_tb;
   int         packet_count = 0;
   realtime    next_start = 0;
   longint     sent_good_bytes = 0;
+  logic [7:0] crafted_bytes [$];
+  int         packet_crafted [MAX_PACKETS];
+  longint     packet_start [MAX_PACKETS];
+  bit         packet_delivered [MAX_PACKETS];
 
   function automatic logic [7:0] payload_byte(input int id, input int index);
-    if (index == 0)
+    if (packet_crafted[id] >= 0)
+      return crafted_bytes[packet_crafted[id] + index];
+    else if (index == 0)
       return packet_byte0[id];
     else if (index == 1)
       return packet_byte1[id];
@@ -186,6 +192,7 @@ module ingress_tb;
     packet_class[id] = class_of(packet_byte0[id], packet_byte1[id]);
     packet_good[id]  = !bad_crc && cut_words < 0 && length >= MIN_PACKET;
     packet_maybe[id] = 1'b0;
+    packet_crafted[id] = -1;
 
     // pace frames at 1.6 Gb/s of payload
     now = $realtime;
@@ -220,6 +227,7 @@ module ingress_tb;
     if (packet_good[id])
       sent_good_bytes += length;
 
+    packet_start[id] = words_sent + tx_queue.size() + 1;
     tx_queue.push_back(idle_word());
     tx_queue.push_back(START_OF_FRAME);
     words = frame_bytes.size() / 2;
@@ -307,6 +315,7 @@ module ingress_tb;
         if (ingress_beat.finish) begin
           if (ingress_beat.good) begin
             received_good++;
+            packet_delivered[current] = 1'b1;
             received_bytes += packet_length[current];
             if (!packet_good[current])
               checker_fail($sformatf("packet %0d with a bad frame delivered as good", current));
@@ -686,6 +695,8 @@ module ingress_tb;
     $finish;
   endtask
 
+  `include "ingress_order.svh"
+
   // --------------------------------------------------------------- run
 
   initial begin : run
@@ -704,6 +715,13 @@ module ingress_tb;
       for (int i = 0; i < 64; i++)
         crc = crc32_bytes(crc, 8'(i));
       check(~crc == 32'hF7B1CF97, "CRC of the framing example");
+    end
+
+    // The lane order cases release the resets themselves, because the first one needs a power-up
+    // under its own link conditions.
+    if ($test$plusargs("lane_order")) begin
+      lane_order_cases();
+      finish_run();
     end
 
     release_resets();

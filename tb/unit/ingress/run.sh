@@ -37,12 +37,17 @@ echo "unit: verilator build"
 verilator --binary --timing --no-sched-zero-delay --timescale 1ps/1fs -Wno-fatal -Wno-lint -Wno-style \
   -Itb/unit/ingress --top-module ingress_tb -O2 $tb_files --Mdir "$out/verilator" -o ingress_tb > "$out/verilator_build.log" 2>&1
 
-# Start the lane skew scenario beside the upset build and the other two runs, which together take
-# about as long, and end it if the script stops before collecting it.
+# Start the lane skew and lane order scenarios beside the upset build and the other two runs, which
+# together take about as long as the lane skew scenario, and end them if the script stops before
+# collecting them.
 echo "unit: verilator run of the lane skew scenario, in the background"
 timeout 1200 "$out/verilator/ingress_tb" +lane_skew > "$out/ingress_tb_skew.log" 2>&1 &
 skew_pid=$!
-trap 'kill "$skew_pid" 2> /dev/null || true' EXIT
+
+echo "unit: verilator run of the lane order scenario, in the background"
+timeout 600 "$out/verilator/ingress_tb" +lane_order > "$out/ingress_tb_order.log" 2>&1 &
+order_pid=$!
+trap 'kill "$skew_pid" "$order_pid" 2> /dev/null || true' EXIT
 
 verilator --binary --timing --no-sched-zero-delay --timescale 1ps/1fs -Wno-fatal -Wno-lint -Wno-style \
   -DHQOS_UPSET -Itb/unit/ingress --top-module ingress_tb -O2 $tb_files --Mdir "$out/verilator_upset" -o ingress_tb \
@@ -57,6 +62,11 @@ check_log "$out/ingress_tb.log" || failures=$((failures + 1))
 echo "unit: verilator run with upsets"
 timeout 1200 "$out/verilator_upset/ingress_tb" | tee "$out/ingress_tb_upset.log" || failures=$((failures + 1))
 check_log "$out/ingress_tb_upset.log" || failures=$((failures + 1))
+
+echo "unit: waiting for the lane order scenario"
+wait "$order_pid" || failures=$((failures + 1))
+cat "$out/ingress_tb_order.log"
+check_log "$out/ingress_tb_order.log" || failures=$((failures + 1))
 
 echo "unit: waiting for the lane skew scenario"
 wait "$skew_pid" || failures=$((failures + 1))

@@ -96,6 +96,7 @@ Each item gives its reason. The checks that fail in `make test` are also listed 
 26. **The beam link timing budget is assumed throughout.** Its output skew between two ODDRX2F of one bank (±0.16 ns) comes from an example at 400 MHz in Lattice's high-speed I/O note, not from the data sheet for speed grade 8, and the jitter, the edge-clock skew between banks 2 and 3, the tx_clk insertion difference and the modulator's tolerance are assumed; nextpnr does not report the word clock against the edge clock, and no routed design exists to check it on.
 27. **Two reset times in a sweep of reset_tx copies fail.** Of 36 copies of the reset_tx case with the tx or core reset moved (not committed), a core reset at one time loses 20 packets sent just after the case's 20 us excuse window, and at another the harness reports a descriptor taken in core reset. Both fail alike with the model of the modulator before cut frames were decoded, so they are not modulator faults. The second matches a fault found since in the short case host_status: the dispatcher could take a descriptor in the first cycle of a core reset, which is now masked (bc79794). The sweep was not run again, and the first failure was not looked into.
 28. **Checks added this round with known limits:** the framer bench's cut sweep runs only its 228-byte series in Icarus (the full sweep would take about 9 minutes there), and once a charge is wrong its overrun check fails at every later point and can show at most 192 bytes over; the reference model's DRR round test, over 200 packets a terminal, would allow an end ratio of about 2.8 to 7 although it checks the rounds after every decision; drr_share releases its beam six times, because decisions outpace link returns only until the framer FIFO fills, about 45 us after a release; the top-level harness gives every lane one transition zone, placed after the edge, so lanes of different jitter near one word of skew are run only in the ingress unit bench; the read-upset injection and the double link copy injection of the top-level harness reach into the SRAM model's internals and work on SRAM 0 at its first read stage only.
+29. **A clock edge in mid-bit with one lane almost a word late can keep the link down.** With the forwarded clock edge 1,000 ps into the bit and lane 0 or lane 3 late by 7.975 to 7.99 ns on a link without jitter, runs of the ingress unit bench (not committed as a case) saw that lane centred one bit of taps away from the others (LANE_TAPS 0x0000004F, LANE_SELECT 0x05050502), which adds a bit to its skew, so every frame is lost, and the retrain keeps the taps, so the link never recovers. It was seen at power-up and after restarts, on 67f6265 and on the present RTL. By reasoning from the centring rule, the lane's first eye ends one tap before the others' and its centre falls just below tap 0, so the longest run, one bit later, is taken instead. The committed lane_skew run of lane 0 late by 7.975 ns at the same edge passes with taps 79, 78, 78 and 78. Not mended.
 
 ## Layout
 

@@ -93,3 +93,30 @@ The four-state Icarus run (`make -C tb/top fourstate`) was run on the same RTL, 
 its copy with beam_data[3] stuck low (packets of beam 3 lost). The framing path of the
 receiver is four words longer than before, which moves packet timing by 32 ns and accounts for the small
 changes in the rate errors; mixed_long's worst beam is still beam 0 and its cause was not looked into.
+
+
+## Run on the RTL of 8646858
+
+After the run-based lane-order settling and the ingress timing repairs, the six full-length cases were
+run on the top-level testbench of commit d781002 (RTL of 8646858, `make -C tb/top release`, six cases
+side by side), followed by line coverage over the 45 short cases on its coverage build. All six cases and
+all 45 coverage runs pass.
+
+| Case | Result | Worst beam rate error |
+|---|---|---|
+| line_rate_200_64_long | pass (40 s) | 0.013% |
+| line_rate_200_65_long | pass (40 s) | 0.013% |
+| line_rate_64_long | pass (71 s) | 0.052% |
+| line_rate_65_long | pass (72 s) | 0.023% |
+| mixed_long | pass (137 s) | 0.587% (beam 0, 119.295 of 120 Mb/s over 38 packets) |
+| fill_store | pass (1,375 s) | no rate check, 48,438 sent, 47,790 admitted and delivered |
+
+```
+coverage: 3875 of 4158 RTL lines, 93.2% (target 90%)
+fourstate: 2200 samples, 0 with an unknown control output
+```
+
+The four-state Icarus run (`make -C tb/top fourstate`) was run on the same RTL, and the netlist smoke test
+(`make netlist`, 48 minutes) passed on the whole-design synthesis of 8646858 and failed, as it must, on
+its copy with beam_data[3] stuck low (packets of beam 3 lost). The ingress output now takes one more core
+cycle, which moves every packet by 11 ns; the rate errors moved by at most 0.006 points.

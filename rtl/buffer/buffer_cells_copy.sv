@@ -41,7 +41,7 @@ module buffer_cells_copy
   output cell_pointer_t request_next,
   output logic          request_urgent,
   input  logic          request_grant,
-  input  logic          link_valid,
+  input  logic [FREE_LISTS-1:0] link_owner,
   /* verilator lint_off UNUSEDSIGNAL */
   input  link_result_t  link_result,
   /* verilator lint_on UNUSEDSIGNAL */
@@ -176,8 +176,14 @@ module buffer_cells_copy
   assign cache_read         = scrub_start || spare_fetch || spill_fetch;
   assign cache_read_address = scrub_start ? voted.scrub_address : voted.read_pointer[CACHE_ADDR_WIDTH-1:0];
 
-  // allocation port
-  assign spare_valid   = voted.spare_valid && !reset;
+  // The write side decides on the spare flag, so it leaves from this copy's
+  // own register, taken from its next state.
+  logic spare_valid_local;
+
+  always_ff @(posedge clk)
+    spare_valid_local <= next.spare_valid;
+
+  assign spare_valid   = spare_valid_local && !reset;
   assign spare_pointer = spare;
 
   // free-list traffic: spill writes, then chase reads
@@ -196,8 +202,8 @@ module buffer_cells_copy
   assign chase_grant[0] = !spill_wants && chase_wants[0] && request_grant;
   assign chase_grant[1] = !spill_wants && !chase_wants[0] && chase_wants[1] && request_grant;
 
-  assign result_for[0] = link_valid && link_result.requester == REQUESTER_LIST0 && chase_now[0] == CHASE_WAIT;
-  assign result_for[1] = link_valid && link_result.requester == REQUESTER_LIST1 && chase_now[1] == CHASE_WAIT;
+  assign result_for[0] = link_owner[0] && chase_now[0] == CHASE_WAIT;
+  assign result_for[1] = link_owner[1] && chase_now[1] == CHASE_WAIT;
 
   // The single decoder's answer is registered in each copy before it steers
   // anything, so the decode and the copy's next state are not in series.

@@ -126,6 +126,7 @@ module buffer_manager
   cell_command_t               cells_command;
   read_track_t                 cells_track;
   logic                        link_valid;
+  logic [REQUESTERS-1:0]       link_owner;
   link_result_t                link_result;
   logic [CACHE_ADDR_WIDTH:0]   cache_level;
   logic [15:0]                 list_count0, list_count1, never_used_left, audit_passes, audit_failures;
@@ -140,7 +141,7 @@ module buffer_manager
     .free_valid, .free_pointer, .free_ready,
     .request_valid(cells_request), .request_command(cells_command), .request_track(cells_track),
     .request_read(cells_read), .request_urgent(cells_urgent), .request_grant(cells_grant),
-    .link_valid, .link_result, .scrub_request,
+    .link_owner(link_owner[REQUESTER_LIST0 +: FREE_LISTS]), .link_result, .scrub_request,
     .total_charge, .pending_cells, .freeing_cells,
     .cache_level, .list_count0, .list_count1, .never_used_left,
     .audit_difference, .audit_passes, .audit_failures,
@@ -162,7 +163,7 @@ module buffer_manager
     .discard_valid(packet_free_valid), .discard(packet_free), .discard_ready(packet_free_ready),
     .request_valid(read_request), .request_command(read_command), .request_track(read_track),
     .request_abort(read_abort), .request_grant(read_grant),
-    .link_valid, .link_result,
+    .link_owner(link_owner[CONTEXTS-1:0]), .link_result,
     .free_valid, .free_pointer, .free_ready,
     .free_packet_valid, .free_packet_beam, .free_packet_cells, .free_packet_freed, .free_packet_ready,
     .link_failure, .link_failure_address,
@@ -240,7 +241,7 @@ module buffer_manager
   logic                command_valid_sram, command_take;
   sram_command_t       command_sram;
 
-  buffer_async_fifo #(.WIDTH($bits(sram_command_t)), .ADDR_WIDTH(COMMAND_ADDR_WIDTH)) command_fifo (
+  buffer_async_fifo #(.WIDTH($bits(sram_command_t)), .ADDR_WIDTH(COMMAND_ADDR_WIDTH), .OUTPUT_PARTS(4)) command_fifo (
     .write_clk(core_clk), .write_reset(core_reset),
     .write_valid(push_valid), .write_data(element), .write_level(command_level),
     .read_clk(sram_clk), .read_reset(sram_reset),
@@ -300,7 +301,7 @@ module buffer_manager
     .clk(core_clk), .reset(core_reset),
     .track_valid, .track(track_head), .track_take,
     .return_valid, .return_word, .return_take,
-    .beam_word_valid, .beam_word, .link_valid, .link_result,
+    .beam_word_valid, .beam_word, .link_valid, .link_owner, .link_result,
     .sram_corrected, .sram_uncorrected, .sram_error_address
   );
 

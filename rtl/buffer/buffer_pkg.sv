@@ -55,6 +55,9 @@ package buffer_pkg;
   localparam int CONTEXTS      = BEAMS + 1;
   localparam int CONTEXT_WIDTH = 4;
 
+  // every requester, contexts first, then the free lists
+  localparam int REQUESTERS = CONTEXTS + FREE_LISTS;
+
   // cell reads waiting for the command arbiter
   // A second slot lets the next cell read be decoded while the present one
   // is granted, so the reads of different contexts follow each other at the
@@ -116,10 +119,9 @@ package buffer_pkg;
 
   // resolved link word for one requester
   typedef struct packed {
-    logic [REQUESTER_WIDTH-1:0] requester;
-    link_status_t               status;
-    logic                       voted;
-    link_word_t                 value;
+    link_status_t status;
+    logic         voted;
+    link_word_t   value;
   } link_result_t;
 
   // data words of the next cell, at most eight

@@ -1,5 +1,9 @@
 // Buffer read side
 
+// The read side keeps its own hierarchy, so synthesis maps its context
+// decode by the unit's own depth and not stretched to the deepest logic of
+// the buffer around it.
+(* keep_hierarchy *)
 module buffer_read
   import hqos_pkg::*;
   import buffer_pkg::*;
@@ -20,7 +24,7 @@ module buffer_read
   output read_track_t            request_track,
   output logic                   request_abort,
   input  logic                   request_grant,
-  input  logic                   link_valid,
+  input  logic [CONTEXTS-1:0]    link_owner,
   input  link_result_t           link_result,
   output logic                   free_valid,
   output cell_pointer_t          free_pointer,
@@ -87,7 +91,7 @@ module buffer_read
     .request_words(out_a.request_words), .request_link_all(out_a.request_link_all),
     .request_start(out_a.request_start), .request_finish(out_a.request_finish),
     .request_last_bytes(out_a.request_last_bytes), .request_requester(out_a.request_requester),
-    .request_grant, .link_valid, .link_result,
+    .request_grant, .link_owner, .link_result,
     .free_valid(out_a.free_valid), .free_pointer(out_a.free_pointer), .free_ready,
     .free_packet_valid(out_a.free_packet_valid), .free_packet_beam(out_a.free_packet_beam),
     .free_packet_cells(out_a.free_packet_cells), .free_packet_freed(out_a.free_packet_freed),
@@ -104,7 +108,7 @@ module buffer_read
     .request_words(out_b.request_words), .request_link_all(out_b.request_link_all),
     .request_start(out_b.request_start), .request_finish(out_b.request_finish),
     .request_last_bytes(out_b.request_last_bytes), .request_requester(out_b.request_requester),
-    .request_grant, .link_valid, .link_result,
+    .request_grant, .link_owner, .link_result,
     .free_valid(out_b.free_valid), .free_pointer(out_b.free_pointer), .free_ready,
     .free_packet_valid(out_b.free_packet_valid), .free_packet_beam(out_b.free_packet_beam),
     .free_packet_cells(out_b.free_packet_cells), .free_packet_freed(out_b.free_packet_freed),
@@ -121,7 +125,7 @@ module buffer_read
     .request_words(out_c.request_words), .request_link_all(out_c.request_link_all),
     .request_start(out_c.request_start), .request_finish(out_c.request_finish),
     .request_last_bytes(out_c.request_last_bytes), .request_requester(out_c.request_requester),
-    .request_grant, .link_valid, .link_result,
+    .request_grant, .link_owner, .link_result,
     .free_valid(out_c.free_valid), .free_pointer(out_c.free_pointer), .free_ready,
     .free_packet_valid(out_c.free_packet_valid), .free_packet_beam(out_c.free_packet_beam),
     .free_packet_cells(out_c.free_packet_cells), .free_packet_freed(out_c.free_packet_freed),
@@ -132,9 +136,9 @@ module buffer_read
 
   // context RAM, check bits folded over the context number
   logic [CONTEXT_CHECK+CONTEXT_BITS-1:0] context_ram [16];
-  logic [CONTEXT_CHECK+CONTEXT_BITS-1:0] raw_row;
-  logic [CONTEXT_CHECK-1:0]              write_check;
-  logic [CONTEXT_BITS-1:0]               corrected_row;
+  logic [CONTEXT_CHECK+CONTEXT_BITS-1:0] ram_row;
+  logic [CONTEXT_BITS-1:0]               raw_row, row_mask, corrected_row;
+  logic [CONTEXT_CHECK-1:0]              write_check, ram_expected, row_syndrome;
   logic                                  single_error, double_error;
 
   secded_encode #(.DATA_WIDTH(CONTEXT_BITS), .EXTRA_WIDTH(CONTEXT_WIDTH)) row_encoder (
@@ -146,16 +150,30 @@ module buffer_read
     if (out_voted.row_write)
       context_ram[out_voted.row_write_entry] <= {write_check, out_voted.row_write_data};
 
-  always_ff @(posedge clk)
-    raw_row <= context_ram[out_voted.read_entry];
+  // The syndrome is formed with the read, folded over the context read,
+  // which is the context decoded a cycle later, so the decode behind the
+  // register is only the column search.
+  assign ram_row = context_ram[out_voted.read_entry];
+
+  secded_encode #(.DATA_WIDTH(CONTEXT_BITS), .EXTRA_WIDTH(CONTEXT_WIDTH)) row_checker (
+    .message({out_voted.read_entry, ram_row[CONTEXT_BITS-1:0]}),
+    .check  (ram_expected)
+  );
+
+  always_ff @(posedge clk) begin
+    raw_row      <= ram_row[CONTEXT_BITS-1:0];
+    row_syndrome <= ram_expected ^ ram_row[CONTEXT_CHECK+CONTEXT_BITS-1:CONTEXT_BITS];
+  end
 
   secded_decode #(.DATA_WIDTH(CONTEXT_BITS), .EXTRA_WIDTH(CONTEXT_WIDTH)) row_decoder (
-    .message     ({out_voted.start_entry, raw_row[CONTEXT_BITS-1:0]}),
-    .check       (raw_row[CONTEXT_CHECK+CONTEXT_BITS-1:CONTEXT_BITS]),
-    .corrected   (corrected_row),
+    .message     ('0),
+    .check       (row_syndrome),
+    .corrected   (row_mask),
     .single_error(single_error),
     .double_error(double_error)
   );
+
+  assign corrected_row = raw_row ^ row_mask;
 
   assign row = read_context_t'(corrected_row);
 

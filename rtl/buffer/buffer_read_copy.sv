@@ -43,7 +43,7 @@ module buffer_read_copy
   output logic [2:0]                 request_last_bytes,
   output logic [CONTEXT_WIDTH-1:0]   request_requester,
   input  logic                       request_grant,
-  input  logic                       link_valid,
+  input  logic [CONTEXTS-1:0]        link_owner,
   /* verilator lint_off UNUSEDSIGNAL */
   input  link_result_t               link_result,
   /* verilator lint_on UNUSEDSIGNAL */
@@ -152,7 +152,7 @@ module buffer_read_copy
                             || holds(decode_stage.valid, decode_stage.kind, STEP_RELEASE);
 
   // contexts ready for their next step
-  logic [CONTEXTS-1:0] candidates, chosen_set, lowest;
+  logic [CONTEXTS-1:0] candidates, masked, lowest;
   logic request_room, free_room, release_room;
   logic result_hit;
   logic [CONTEXT_WIDTH-1:0] result_entry, chosen_entry;
@@ -179,7 +179,7 @@ module buffer_read_copy
     result_hit   = 1'b0;
     result_entry = '0;
     for (int c = 0; c < CONTEXTS; c++) begin
-      result_match[c] = link_valid && link_result.requester == REQUESTER_WIDTH'(c) && phase_now[c] == CONTEXT_WAIT;
+      result_match[c] = link_owner[c] && phase_now[c] == CONTEXT_WAIT;
       if (result_match[c]) begin
         result_hit   = 1'b1;
         result_entry = CONTEXT_WIDTH'(c);
@@ -218,13 +218,25 @@ module buffer_read_copy
     end
   end
 
+  // The last pick is also held as its one-hot set and the class of its
+  // step, so the clearing needs no compare. A ready context is in exactly
+  // one class, so the class of the pick gives its step.
+  logic [CONTEXTS-1:0] picked_set, picked_before;
+  logic                picked_request, picked_free, picked_release;
+
+  always_ff @(posedge clk) begin
+    picked_before  <= picked_set;
+    picked_request <= !result_hit && (lowest & request_class) != '0 && !reset;
+    picked_free    <= !result_hit && (lowest & free_class) != '0 && !reset;
+    picked_release <= !result_hit && (lowest & release_class) != '0 && !reset;
+  end
+
   always_comb
     for (int c = 0; c < CONTEXTS; c++) begin
-      taken[c] = pick_stage.valid
-                 && (pick_stage.entry == CONTEXT_WIDTH'(c)
-                     || (pick_stage.kind == STEP_REQUEST && request_class[c])
-                     || (pick_stage.kind == STEP_FREE && (free_class[c] || release_class[c]))
-                     || (pick_stage.kind == STEP_RELEASE && release_class[c]));
+      taken[c] = picked_before[c]
+                 || (picked_request && request_class[c])
+                 || (picked_free && (free_class[c] || release_class[c]))
+                 || (picked_release && release_class[c]);
       ready[c] = candidates_held[c] && !taken[c];
     end
 
@@ -238,9 +250,10 @@ module buffer_read_copy
   endfunction
 
   // round robin from above the last pick, link results first
+  // Both lowest bits are found side by side, and the masked one wins if any.
   always_comb begin
-    chosen_set   = (ready & voted.mask) != '0 ? ready & voted.mask : ready;
-    lowest       = chosen_set & ~below(chosen_set);
+    masked       = ready & voted.mask;
+    lowest       = masked != '0 ? masked & ~below(masked) : ready & ~below(ready);
     chosen_entry = '0;
     for (int c = 0; c < CONTEXTS; c++)
       if (lowest[c])
@@ -254,7 +267,7 @@ module buffer_read_copy
       picked.valid = 1'b1;
       picked.kind  = STEP_RESULT;
       picked.entry = result_entry;
-    end else if (chosen_set != '0 && !reset) begin
+    end else if (ready != '0 && !reset) begin
       picked.valid    = 1'b1;
       picked.entry    = chosen_entry;
       picked.kind     = (lowest & idle_class) != '0 ? STEP_START
@@ -264,17 +277,28 @@ module buffer_read_copy
     end
   end
 
-  logic [CONTEXTS-1:0] picked_set;
-
   assign picked_set = reset ? '0 : (result_hit ? result_match : lowest);
+
+  // The length compares of the step are taken from the row as it is
+  // registered, so the step decides on flip-flops and not on adders. An
+  // abort reads nothing, so its pointer carries the words of the packet's
+  // FIFO room that stay unwritten: all after the cell just read, less the
+  // marker word, which is (remaining - 65) div 8 because remaining > 64.
+  logic                    decode_more, decode_far;
+  logic [3:0]              decode_words;
+  logic [LENGTH_WIDTH-1:0] decode_unwritten;
 
   // pick, RAM read, decode
   always_ff @(posedge clk) begin
-    pick_stage   <= picked;
-    read_stage   <= pick_stage;
-    decode_stage <= read_stage;
-    decode_row   <= row;
-    decode_start <= start;
+    pick_stage       <= picked;
+    read_stage       <= pick_stage;
+    decode_stage     <= read_stage;
+    decode_row       <= row;
+    decode_start     <= start;
+    decode_more      <= row.remaining > 11'd64;
+    decode_far       <= row.remaining > 11'd128;
+    decode_words     <= cell_words(row.remaining);
+    decode_unwritten <= (row.remaining - 11'd65) >> 3;
     if (reset) begin
       pick_stage.valid   <= 1'b0;
       read_stage.valid   <= 1'b0;
@@ -292,7 +316,7 @@ module buffer_read_copy
   logic           more, link_needed, has_data, chain_ok, failure_now, return_now;
   logic [LENGTH_WIDTH-1:0] remaining_after;
 
-  assign more            = decode_row.remaining > 11'd64;
+  assign more            = decode_more;
   assign remaining_after = decode_row.remaining - 11'd64;
   assign has_data        = !decode_row.link_all && !decode_row.discard;
   assign link_needed     = decode_row.link_all || more || (decode_row.want_next && !decode_row.discard);
@@ -361,7 +385,7 @@ module buffer_read_copy
         if (more && !decode_row.failed) begin
           updated.current   = decode_row.following;
           updated.remaining = remaining_after;
-          phase_after       = !decode_row.discard || remaining_after > 11'd64 ? CONTEXT_CELL : CONTEXT_FREE;
+          phase_after       = !decode_row.discard || decode_far ? CONTEXT_CELL : CONTEXT_FREE;
         end else begin
           return_now  = decode_row.want_next;
           phase_after = CONTEXT_RELEASE;
@@ -382,17 +406,10 @@ module buffer_read_copy
   assign execute_free    = decode_stage.valid && decode_stage.kind == STEP_FREE;
   assign execute_release = decode_stage.valid && decode_stage.kind == STEP_RELEASE;
 
-  // An abort reads nothing, so its pointer carries the words of the packet's
-  // FIFO room that stay unwritten: all after the cell just read, less the
-  // marker word, which is (remaining - 65) div 8 because remaining > 64.
-  logic [LENGTH_WIDTH-1:0] unwritten_words;
-
-  assign unwritten_words = (decode_row.remaining - 11'd65) >> 3;
-
   // build the cell read of a request step
   always_comb begin
-    request_new.pointer    = decode_stage.aborting ? cell_pointer_t'(unwritten_words) : decode_row.current;
-    request_new.words      = decode_stage.aborting ? 4'd0 : cell_words(decode_row.remaining);
+    request_new.pointer    = decode_stage.aborting ? cell_pointer_t'(decode_unwritten) : decode_row.current;
+    request_new.words      = decode_stage.aborting ? 4'd0 : decode_words;
     request_new.link_all   = decode_row.link_all;
     request_new.start      = decode_row.first;
     request_new.finish     = !more;
@@ -445,8 +462,8 @@ module buffer_read_copy
     // mark the pick busy from its one-hot set, and move the round robin above it
     busy_next  = busy_now | picked_set;
     phase_next = phase_now;
-    if (!result_hit && chosen_set != '0 && !reset)
-      next.mask = below(chosen_set);
+    if (!result_hit && ready != '0 && !reset)
+      next.mask = below(lowest);
     if (execute_valid)
       busy_next[execute_entry] = 1'b0;
     if (decode_stage.valid)

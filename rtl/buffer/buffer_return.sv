@@ -15,6 +15,7 @@ module buffer_return
   output logic [BEAMS-1:0]     beam_word_valid,
   output beam_word_t [BEAMS-1:0] beam_word,
   output logic                 link_valid,
+  output logic [REQUESTERS-1:0] link_owner,
   output link_result_t         link_result,
   output logic                 sram_corrected,
   output logic                 sram_uncorrected,
@@ -23,8 +24,8 @@ module buffer_return
   localparam int W = $bits(return_state_t);
 
   typedef struct packed {
-    logic                       track_take;
-    logic                       word_take;
+    logic                       track_done;
+    logic                       word_ready;
     logic [3:0]                 word_offset;
     logic [BEAMS-1:0]           word_valid;
     logic                       word_start;
@@ -33,7 +34,7 @@ module buffer_return
     logic [2:0]                 word_last_bytes;
     logic [7:0]                 word_unwritten;
     logic                       link_valid;
-    logic [REQUESTER_WIDTH-1:0] link_requester;
+    logic [REQUESTERS-1:0]      link_owner;
     link_status_t               link_status;
     logic                       link_voted;
     logic                       link_first;
@@ -56,36 +57,36 @@ module buffer_return
 
   (* keep_hierarchy *) buffer_return_copy copy_a (
     .clk, .reset, .peers, .state(state_a), .track_valid, .track, .word_available, .corrected,
-    .single_error, .double_error, .track_take(out_a.track_take), .word_take(out_a.word_take),
+    .single_error, .double_error, .track_done(out_a.track_done), .word_ready(out_a.word_ready),
     .word_offset(out_a.word_offset), .word_valid(out_a.word_valid),
     .word_start(out_a.word_start), .word_finish(out_a.word_finish), .word_drop(out_a.word_drop),
     .word_last_bytes(out_a.word_last_bytes), .word_unwritten(out_a.word_unwritten),
     .link_valid(out_a.link_valid),
-    .link_requester(out_a.link_requester), .link_status(out_a.link_status),
+    .link_owner(out_a.link_owner), .link_status(out_a.link_status),
     .link_voted(out_a.link_voted), .link_first(out_a.link_first), .link_fields(out_a.link_fields),
     .data_corrected(out_a.data_corrected), .data_uncorrected(out_a.data_uncorrected),
     .link_corrected(out_a.link_corrected)
   );
   (* keep_hierarchy *) buffer_return_copy copy_b (
     .clk, .reset, .peers, .state(state_b), .track_valid, .track, .word_available, .corrected,
-    .single_error, .double_error, .track_take(out_b.track_take), .word_take(out_b.word_take),
+    .single_error, .double_error, .track_done(out_b.track_done), .word_ready(out_b.word_ready),
     .word_offset(out_b.word_offset), .word_valid(out_b.word_valid),
     .word_start(out_b.word_start), .word_finish(out_b.word_finish), .word_drop(out_b.word_drop),
     .word_last_bytes(out_b.word_last_bytes), .word_unwritten(out_b.word_unwritten),
     .link_valid(out_b.link_valid),
-    .link_requester(out_b.link_requester), .link_status(out_b.link_status),
+    .link_owner(out_b.link_owner), .link_status(out_b.link_status),
     .link_voted(out_b.link_voted), .link_first(out_b.link_first), .link_fields(out_b.link_fields),
     .data_corrected(out_b.data_corrected), .data_uncorrected(out_b.data_uncorrected),
     .link_corrected(out_b.link_corrected)
   );
   (* keep_hierarchy *) buffer_return_copy copy_c (
     .clk, .reset, .peers, .state(state_c), .track_valid, .track, .word_available, .corrected,
-    .single_error, .double_error, .track_take(out_c.track_take), .word_take(out_c.word_take),
+    .single_error, .double_error, .track_done(out_c.track_done), .word_ready(out_c.word_ready),
     .word_offset(out_c.word_offset), .word_valid(out_c.word_valid),
     .word_start(out_c.word_start), .word_finish(out_c.word_finish), .word_drop(out_c.word_drop),
     .word_last_bytes(out_c.word_last_bytes), .word_unwritten(out_c.word_unwritten),
     .link_valid(out_c.link_valid),
-    .link_requester(out_c.link_requester), .link_status(out_c.link_status),
+    .link_owner(out_c.link_owner), .link_status(out_c.link_status),
     .link_voted(out_c.link_voted), .link_first(out_c.link_first), .link_fields(out_c.link_fields),
     .data_corrected(out_c.data_corrected), .data_uncorrected(out_c.data_uncorrected),
     .link_corrected(out_c.link_corrected)
@@ -93,16 +94,20 @@ module buffer_return
 
   tmr_vote #(.WIDTH($bits(outputs_t))) output_voter (.a(out_a), .b(out_b), .c(out_c), .voted(out_voted));
 
-  assign track_take  = out_voted.track_take;
-  assign return_take = out_voted.word_take;
+  // the track's valid flag joins the voted takes here
+  logic word_take;
+
+  assign word_take   = track_valid && out_voted.word_ready;
+  assign track_take  = track_valid && out_voted.track_done;
+  assign return_take = word_take;
   assign link_valid  = out_voted.link_valid;
+  assign link_owner  = out_voted.link_owner;
 
   always_comb begin
-    link_result           = '0;
-    link_result.requester = out_voted.link_requester;
-    link_result.status    = out_voted.link_status;
-    link_result.voted     = out_voted.link_voted;
-    link_result.value     = link_word_t'({out_voted.link_fields, 20'd0});
+    link_result        = '0;
+    link_result.status = out_voted.link_status;
+    link_result.voted  = out_voted.link_voted;
+    link_result.value  = link_word_t'({out_voted.link_fields, 20'd0});
   end
 
   // stage one: returned word and its address
@@ -111,7 +116,7 @@ module buffer_return
   logic [TAG_WIDTH-1:0]       first_tag;
 
   always_ff @(posedge clk)
-    if (out_voted.word_take) begin
+    if (word_take) begin
       first_word    <= return_word;
       first_address <= slot_address(track.pointer.index, out_voted.word_offset);
       first_tag     <= track.pointer.tag;

@@ -15,9 +15,9 @@ module buffer_return_copy
   // read bookkeeping and returned words
   input  logic                       track_valid,
   input  read_track_t                track,
-  output logic                       track_take,
+  output logic                       track_done,
   input  logic                       word_available,
-  output logic                       word_take,
+  output logic                       word_ready,
   output logic [3:0]                 word_offset,
 
   // corrected word of the third stage
@@ -35,7 +35,7 @@ module buffer_return_copy
   output logic [2:0]                 word_last_bytes,
   output logic [7:0]                 word_unwritten,
   output logic                       link_valid,
-  output logic [REQUESTER_WIDTH-1:0] link_requester,
+  output logic [REQUESTERS-1:0]      link_owner,
   output link_status_t               link_status,
   output logic                       link_voted,
   output logic                       link_first,
@@ -58,13 +58,24 @@ module buffer_return_copy
   assign damaged_now = voted.damaged;
 
   // take one returned word, or an abort marker with none
-  logic abort_now, last_word;
+  logic abort_now, word_take, last_word;
 
-  assign abort_now   = track_valid && track.kind == READ_ABORT && !reset;
-  assign word_take   = track_valid && track.kind != READ_ABORT && word_available && !reset;
-  assign last_word   = voted.position + 1'b1 == track.count;
-  assign track_take  = abort_now || (word_take && last_word);
-  assign word_offset = track.offset + voted.position;
+  assign abort_now = track_valid && track.kind == READ_ABORT && !reset;
+  assign word_take = track_valid && track.kind != READ_ABORT && word_available && !reset;
+  assign last_word = voted.position + 1'b1 == track.count;
+
+  // The takes reach the FIFOs' enables, so the ports give them without the
+  // track's valid flag, which joins after the vote, and count the words
+  // from this copy's own register, taken from its next state.
+  logic [3:0] position_local;
+
+  always_ff @(posedge clk)
+    position_local <= next.position;
+
+  assign word_ready  = track.kind != READ_ABORT && word_available && !reset;
+  assign track_done  = !reset && (track.kind == READ_ABORT
+                                  || (word_available && position_local + 1'b1 == track.count));
+  assign word_offset = track.offset + position_local;
 
   // Stage registers and link copies are rewritten from the track and the
   // decoder for every word, so they are held per copy and outvoted at the
@@ -185,7 +196,8 @@ module buffer_return_copy
     // A bad copy that the others outvote counts as one correction. A read
     // that still fails is reported by its requester after the retry.
     link_valid     <= is_link && third_stage.last && !reset;
-    link_requester <= third_stage.requester;
+    for (int r = 0; r < REQUESTERS; r++)
+      link_owner[r] <= is_link && third_stage.last && third_stage.requester == REQUESTER_WIDTH'(r) && !reset;
     link_status    <= status_now;
     link_voted     <= voted_now;
     link_first     <= is_link && third_stage.position == 2'd0 && !reset;

@@ -59,7 +59,7 @@ module buffer_write
     logic [STAGING_ADDR_WIDTH-1:0] stage_read_address;
     logic                  info_write;
     packet_info_t          info_record;
-    logic                  info_take;
+    logic                  info_wanted;
     logic                  spare_take;
     logic                  request_valid;
     logic                  request_more;
@@ -105,7 +105,7 @@ module buffer_write
     .stage_read(out_a.stage_read), .stage_advance(out_a.stage_advance),
     .stage_read_address(out_a.stage_read_address),
     .info_write(out_a.info_write), .info_record(out_a.info_record), .info_ready,
-    .info_valid, .info_head, .info_take(out_a.info_take),
+    .info_valid, .info_head, .info_wanted(out_a.info_wanted),
     .spare_valid, .spare_pointer, .spare_take(out_a.spare_take),
     .request_valid(out_a.request_valid), .request_more(out_a.request_more), .request_link(out_a.request_link),
     .request_pointer(out_a.request_pointer), .request_word(out_a.request_word),
@@ -129,7 +129,7 @@ module buffer_write
     .stage_read(out_b.stage_read), .stage_advance(out_b.stage_advance),
     .stage_read_address(out_b.stage_read_address),
     .info_write(out_b.info_write), .info_record(out_b.info_record), .info_ready,
-    .info_valid, .info_head, .info_take(out_b.info_take),
+    .info_valid, .info_head, .info_wanted(out_b.info_wanted),
     .spare_valid, .spare_pointer, .spare_take(out_b.spare_take),
     .request_valid(out_b.request_valid), .request_more(out_b.request_more), .request_link(out_b.request_link),
     .request_pointer(out_b.request_pointer), .request_word(out_b.request_word),
@@ -153,7 +153,7 @@ module buffer_write
     .stage_read(out_c.stage_read), .stage_advance(out_c.stage_advance),
     .stage_read_address(out_c.stage_read_address),
     .info_write(out_c.info_write), .info_record(out_c.info_record), .info_ready,
-    .info_valid, .info_head, .info_take(out_c.info_take),
+    .info_valid, .info_head, .info_wanted(out_c.info_wanted),
     .spare_valid, .spare_pointer, .spare_take(out_c.spare_take),
     .request_valid(out_c.request_valid), .request_more(out_c.request_more), .request_link(out_c.request_link),
     .request_pointer(out_c.request_pointer), .request_word(out_c.request_word),
@@ -213,7 +213,7 @@ module buffer_write
   buffer_ecc_fifo #(.WIDTH($bits(packet_info_t)), .ADDR_WIDTH(6)) info_fifo (
     .clk, .reset,
     .write_valid(out_voted.info_write), .write_data(out_voted.info_record), .write_ready(info_ready), .write_room(info_room),
-    .read_valid(info_valid), .read_data(info_head), .read_ready(out_voted.info_take),
+    .read_valid(info_valid), .read_data(info_head), .read_ready(info_valid && out_voted.info_wanted),
     .corrected_pulse(fifo_corrected[0]), .uncorrected_pulse(fifo_uncorrected[0]),
     .error_address(info_error_address)
   );

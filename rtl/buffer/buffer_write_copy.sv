@@ -47,7 +47,7 @@ module buffer_write_copy
   input  logic                  info_ready,
   input  logic                  info_valid,
   input  packet_info_t          info_head,
-  output logic                  info_take,
+  output logic                  info_wanted,
 
   // cells, commands and descriptors
   input  logic                  spare_valid,
@@ -168,7 +168,19 @@ module buffer_write_copy
   assign stage_read_address = voted.stage_read[STAGING_ADDR_WIDTH-1:0];
 
   // drain
+  logic info_take;
+
   assign info_take = voted.drain == DRAIN_IDLE && info_valid && !reset;
+
+  // The take reaches the record FIFO's RAM enable, so the port gives it
+  // from this copy's own idle flag, taken from its next state, and the
+  // record's valid flag joins after the vote.
+  logic idle_local;
+
+  always_ff @(posedge clk)
+    idle_local <= next.drain == DRAIN_IDLE;
+
+  assign info_wanted = idle_local && !reset;
 
 
   assign request_link      = voted.drain == DRAIN_LINK;

@@ -1,5 +1,9 @@
 // SRAM controller
 
+// The controller keeps its own hierarchy, so synthesis maps its sram_clk
+// logic by its own depth and not stretched to the deepest core_clk logic of
+// the unit around it.
+(* keep_hierarchy *)
 module sram_controller
   import hqos_pkg::*;
   import buffer_pkg::*;
@@ -103,39 +107,37 @@ module sram_controller
     .double_error(control_double)
   );
 
-  // the corrected command waits a register before it steers the sequencer
-  sram_control_t                    corrected_control;
+  // the corrected command waits a register in each copy before it steers the sequencer
   logic [63:0]                      decoded_data;
   logic [2:0][SRAM_CHECK_WIDTH-1:0] decoded_check;
   logic                             decoded_single, decoded_double, decoded_write;
 
   always_ff @(posedge sram_clk) begin
-    corrected_control <= sram_control_t'(arriving.control ^ control_mask);
-    decoded_data      <= arriving.data;
-    decoded_check     <= arriving.check;
-    decoded_single    <= control_single;
-    decoded_double    <= control_double;
-    decoded_write     <= out_voted.slot_write;
+    decoded_data   <= arriving.data;
+    decoded_check  <= arriving.check;
+    decoded_single <= control_single;
+    decoded_double <= control_double;
+    decoded_write  <= out_voted.slot_write;
   end
 
-  assign control = corrected_control;
+  assign control = sram_control_t'(arriving.control ^ control_mask);
 
   (* keep_hierarchy *) sram_controller_copy copy_a (
-    .clk(sram_clk), .reset(sram_reset), .peers, .state(state_a), .command_valid, .control,
+    .clk(sram_clk), .reset(sram_reset), .peers, .state(state_a), .command_valid, .corrected(control),
     .command_ready(out_a.command_ready), .slot_write(out_a.slot_write),
     .slot_store(out_a.slot_store), .slot_store_index(out_a.slot_store_index), .slot_read_index(out_a.slot_read_index),
     .access_valid(out_a.access_valid), .access_write(out_a.access_write), .access_address(out_a.access_address),
     .access_word(out_a.access_word), .drive(out_a.drive), .capture(out_a.capture), .enabled(out_a.enabled)
   );
   (* keep_hierarchy *) sram_controller_copy copy_b (
-    .clk(sram_clk), .reset(sram_reset), .peers, .state(state_b), .command_valid, .control,
+    .clk(sram_clk), .reset(sram_reset), .peers, .state(state_b), .command_valid, .corrected(control),
     .command_ready(out_b.command_ready), .slot_write(out_b.slot_write),
     .slot_store(out_b.slot_store), .slot_store_index(out_b.slot_store_index), .slot_read_index(out_b.slot_read_index),
     .access_valid(out_b.access_valid), .access_write(out_b.access_write), .access_address(out_b.access_address),
     .access_word(out_b.access_word), .drive(out_b.drive), .capture(out_b.capture), .enabled(out_b.enabled)
   );
   (* keep_hierarchy *) sram_controller_copy copy_c (
-    .clk(sram_clk), .reset(sram_reset), .peers, .state(state_c), .command_valid, .control,
+    .clk(sram_clk), .reset(sram_reset), .peers, .state(state_c), .command_valid, .corrected(control),
     .command_ready(out_c.command_ready), .slot_write(out_c.slot_write),
     .slot_store(out_c.slot_store), .slot_store_index(out_c.slot_store_index), .slot_read_index(out_c.slot_read_index),
     .access_valid(out_c.access_valid), .access_write(out_c.access_write), .access_address(out_c.access_address),
@@ -208,18 +210,19 @@ module sram_controller
   sram_output_pad #(.INITIAL(1'b1)) oe1_pad (.clk(sram_clk), .value(output_enable_n), .pad(sram1_oe_n));
 
   // The data enable reaches 72 pins, so it leaves the voter a cycle early
-  // into one register per group of nine pins.
-  /* verilator lint_off PROCASSINIT */
-  (* keep *) logic [7:0] drive_group = '0;
-  /* verilator lint_on PROCASSINIT */
+  // into one register per group of nine pins. Each register has a module of
+  // its own, because synthesis merges equal registers of one module, and
+  // holds the tristate level itself, so no inverter stands before the pins.
+  logic [7:0] tristate_group;
 
-  always_ff @(posedge sram_clk)
-    drive_group <= {8{out_voted.drive}};
+  for (genvar g = 0; g < 8; g++) begin : tristate_groups
+    sram_tristate_group group (.clk(sram_clk), .value(!out_voted.drive), .tristate(tristate_group[g]));
+  end
 
   for (genvar i = 0; i < 36; i++) begin : data_pins
-    sram_data_pad data0_pad (.clk(sram_clk), .out_value(drive_word[i]), .tristate(!drive_group[i / 9]),
+    sram_data_pad data0_pad (.clk(sram_clk), .out_value(drive_word[i]), .tristate(tristate_group[i / 9]),
                              .in_value(read_word[i]), .pad(sram0_dq[i]));
-    sram_data_pad data1_pad (.clk(sram_clk), .out_value(drive_word[36+i]), .tristate(!drive_group[4 + i / 9]),
+    sram_data_pad data1_pad (.clk(sram_clk), .out_value(drive_word[36+i]), .tristate(tristate_group[4 + i / 9]),
                              .in_value(read_word[36+i]), .pad(sram1_dq[i]));
   end
 
@@ -227,3 +230,23 @@ module sram_controller
   assign return_valid = out_voted.capture;
   assign return_word  = read_word;
 endmodule
+
+// Tristate register of one group of data pins
+/* verilator lint_off DECLFILENAME */
+(* keep_hierarchy *)
+module sram_tristate_group (
+  input  logic clk,
+  input  logic value,
+  output logic tristate
+);
+  // start high, so the pins stay undriven until sram_clk runs
+  /* verilator lint_off PROCASSINIT */
+  logic level = 1'b1;
+  /* verilator lint_on PROCASSINIT */
+
+  always_ff @(posedge clk)
+    level <= value;
+
+  assign tristate = level;
+endmodule
+/* verilator lint_on DECLFILENAME */

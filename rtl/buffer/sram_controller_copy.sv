@@ -15,7 +15,7 @@ module sram_controller_copy
   // FIFO head, and the command corrected one cycle after it was taken
   input  logic                       command_valid,
   output logic                       command_ready,
-  input  sram_control_t              control,
+  input  sram_control_t              corrected,
 
   output logic                       slot_write,
   output logic                       slot_store,
@@ -39,6 +39,18 @@ module sram_controller_copy
 
   logic          take, pop, head_valid, turnaround, issue;
   sram_control_t head;
+
+  // The corrected command waits a register before it steers the sequencer.
+  // Each copy keeps that register beside its own logic, with the one-word
+  // flag decoded ahead.
+  sram_control_t control;
+  logic          control_one_word;
+
+  always_ff @(posedge clk) begin
+    control          <= corrected;
+    control_one_word <= corrected.count <= 4'd1;
+  end
+
   logic          following_single;
   // Slot contents and the word address are loaded from the decoded command
   // and only driven out, so they are held per copy and outvoted at the pins.
@@ -52,57 +64,83 @@ module sram_controller_copy
 
   assign following_written = voted.available > 3'd1;
 
+  // The slot enables are decoded from the next state, so each slot
+  // register takes its enable straight from a flip-flop. Like the state,
+  // they start clear before the first reset.
+  /* verilator lint_off PROCASSINIT */
+  logic [3:0] slot_load = '0;
+  /* verilator lint_on PROCASSINIT */
+
+  always_ff @(posedge clk)
+    for (int k = 0; k < 4; k++)
+      slot_load[k] <= next.decoded && next.write_slot == 2'(k);
+
   always_ff @(posedge clk) begin
-    if (voted.decoded)
-      slots[voted.write_slot] <= control;
+    for (int k = 0; k < 4; k++)
+      if (slot_load[k])
+        slots[k] <= control;
     if (reset)
       head <= '0;
     else if (take)
       head <= following_written ? slots[voted.read_slot + 1'b1] : control;
     else if (!head_valid && voted.decoded)
       head <= control;
-    address <= head.address + SRAM_ADDR_WIDTH'(voted.word);
   end
+
+  // The word address adder has a module of its own, so that synthesis maps
+  // the sequencer's decisions for their own depth and not stretched to the
+  // adder's carry chain.
+  sram_word_address word_address (.clk, .base(head.address), .word(voted.word), .address);
 
   // four slots counted with the command in decode, each with a one-word flag
   logic [3:0] single_word;
 
   always_ff @(posedge clk)
-    if (voted.decoded)
-      single_word[voted.write_slot] <= control.count <= 4'd1;
+    for (int k = 0; k < 4; k++)
+      if (slot_load[k])
+        single_word[k] <= control_one_word;
 
   assign following_single = single_word[voted.read_slot + 1'b1];
   // The issue decision reads this copy's own registers, taken from its next
   // state, so no voter stands in front of it. A differing copy is outvoted
   // at the pins and in the state.
-  logic available_local, access_valid_local, access_write_local, enabled_local;
+  logic available_local, enabled_local, turn_pending, next_turns;
+
+  // The direction can only change after a take, when the command that
+  // follows goes the other way, so that is decided with the take.
+  assign next_turns = (following_written ? slots[voted.read_slot + 1'b1].write : control.write) != head.write;
 
   always_ff @(posedge clk) begin
-    available_local    <= next.available != '0;
-    access_valid_local <= next.access_valid;
-    access_write_local <= next.access_write;
-    enabled_local      <= next.enabled;
+    available_local <= next.available != '0;
+    enabled_local   <= next.enabled;
+    turn_pending    <= take && next_turns;
   end
 
   assign head_valid    = available_local;
 
   // Leave one idle cycle wherever the bus changes direction, because the
   // SRAM and the FPGA output buffers overlap by up to 3.7 ns otherwise.
-  assign turnaround    = head_valid && access_valid_local && head.write != access_write_local;
+  assign turnaround    = head_valid && turn_pending;
   assign issue         = head_valid && !turnaround && enabled_local;
   assign take          = issue && voted.last;
   assign pop           = voted.ready && command_valid;
-  assign command_ready = voted.ready;
 
-  assign slot_write       = voted.decoded;
+  // the FIFO's take follows this flag, so it leaves from this copy's own register
+  /* verilator lint_off PROCASSINIT */
+  logic ready_local = 1'b0;
+  /* verilator lint_on PROCASSINIT */
+
+  always_ff @(posedge clk)
+    ready_local <= next.ready;
+
+  assign command_ready = ready_local;
+
   // The slot RAM write leaves from this copy's own registers, taken from
   // its next state, so only the port voter stands in front of the RAM.
   always_ff @(posedge clk) begin
     slot_store       <= voted.arriving && !reset;
     slot_store_index <= voted.write_slot + 2'(voted.decoded);
   end
-  assign slot_read_index  = voted.read_slot;
-  assign access_word       = voted.word;
 
   always_comb begin
     next = voted;
@@ -131,7 +169,7 @@ module sram_controller_copy
       if (take && following_written)
         next.last = following_single;
       else if (voted.decoded)
-        next.last = control.count <= 4'd1;
+        next.last = control_one_word;
     end
     next.held  = voted.held + 3'(pop) - 3'(take);
     next.ready = voted.held + 3'(pop) - 3'(take) <= 3'd3;
@@ -160,10 +198,37 @@ module sram_controller_copy
 
   assign state = state_register;
 
-  assign access_valid   = voted.access_valid;
-  assign access_write   = voted.access_write;
-  assign access_address = address;
-  assign drive         = voted.write_delay[0];
-  assign capture       = voted.read_delay[READ_RETURN];
-  assign enabled       = voted.enabled;
+  // The ports leave from this copy's own state, which equals the voted state
+  // in every copy that is not upset, so the voters serve only this copy's
+  // own logic and the port voters outvote an upset copy.
+  /* verilator lint_off UNUSEDSIGNAL */
+  sram_state_t own;
+  /* verilator lint_on UNUSEDSIGNAL */
+
+  assign own             = sram_state_t'(state_register);
+  assign slot_write      = own.decoded;
+  assign slot_read_index = own.read_slot;
+  assign access_word     = own.word;
+  assign access_valid    = own.access_valid;
+  assign access_write    = own.access_write;
+  assign access_address  = address;
+  assign drive           = own.write_delay[0];
+  assign capture         = own.read_delay[READ_RETURN];
+  assign enabled         = own.enabled;
 endmodule
+
+// Word address of one sequencer copy
+/* verilator lint_off DECLFILENAME */
+(* keep_hierarchy *)
+module sram_word_address
+  import hqos_pkg::*;
+(
+  input  logic                       clk,
+  input  logic [SRAM_ADDR_WIDTH-1:0] base,
+  input  logic [3:0]                 word,
+  output logic [SRAM_ADDR_WIDTH-1:0] address
+);
+  always_ff @(posedge clk)
+    address <= base + SRAM_ADDR_WIDTH'(word);
+endmodule
+/* verilator lint_on DECLFILENAME */

@@ -26,7 +26,7 @@ This is what CI runs (`.ci/run` installs the packages it needs first). It runs, 
 | timing-selftest | runs the release timing summary on committed nextpnr logs in `tests/cases/timing_summary/`: it must pass with every clock met and fail when a clock with fabric registers has no figure or a frequency line cannot be parsed |
 | known-miss-selftest | checks the known-miss matching of the pack entry in `tests/known_misses.tsv` on committed logs in `tests/cases/known_misses/`, which name the listed bound or one above it: only a failure with the one listed outcome line, its count within the bound, is excused |
 
-A check listed in `tests/known_misses.tsv` is excused only for the outcome the list names: its log must hold exactly one line that matches the listed pattern, and the number on that line must not exceed the listed bound. The pack check is excused only for a design that does not fit by its LUT cells alone, at 92,101 cells or fewer. Any other failure, a time-out, a check that cannot run, or a listed check that starts to pass fails the run.
+A check listed in `tests/known_misses.tsv` is excused only for the outcome the list names: its log must hold exactly one line that matches the listed pattern, and the number on that line must not exceed the listed bound. The pack check is excused only for a design that does not fit by its LUT cells alone, at 92,831 cells or fewer. Any other failure, a time-out, a check that cannot run, or a listed check that starts to pass fails the run.
 
 Other targets, outside CI:
 
@@ -55,8 +55,8 @@ Figures name the commit of the RTL they were measured on.
 | Dispatcher, host interface, framer timing | met out of context a third above their clocks (commits 932ffdf, ba7e9c7) | `runs/ooc/README.md` |
 | Ingress timing | met out of context a third above its clocks on seeds 1 to 4: rx_clk 180.4, 182.6, 172.7, 173.8 MHz against 167 MHz, core_clk 156.5, 127.5, 131.7, 144.2 MHz against 120 MHz (commit 8646858) | `runs/ooc/README.md`, fifth round |
 | Engine group timing | no seed routed out of context, heap placement estimate 44 to 47 MHz against 120 MHz (commit fab5dca) | `runs/ooc/README.md`, third round |
-| Buffer timing | core 84.6 and 86.4 MHz against 120 MHz, sram 171.0 and 173.2 MHz against 177 MHz out of context without copy regions, lower with them (commit f2aafa3) | `runs/ooc/README.md`, third round |
-| Whole-design size | 92,101 LUT cells of 83,640 (110%), 41,902 flip-flops and 138 EBRs, does not fit (commit 5c37e99) | `make pack`, breakdown in `runs/area/README.md` |
+| Buffer timing | core 95.7 and 95.1 MHz against 120 MHz (missed), sram 184.7 and 178.0 MHz against 177 MHz (met) out of context on seeds 1 and 2 without copy regions (commit c91b9c4); lower with regions (third round) | `runs/ooc/README.md`, sixth round |
+| Whole-design size | 92,831 LUT cells of 83,640 (111%), 42,972 flip-flops and 138 EBRs, does not fit (commit c91b9c4) | `make pack`, breakdown in `runs/area/README.md` |
 | Whole-design place and route | not possible, the design does not fit | |
 | Top-level testbench | 45 of 45 short cases pass (commit 40fa80c), among them every beam at 200 Mb/s from a backlog within 0.28% at 64 bytes and 0.37% at 65 bytes (line_rate_200_64, line_rate_200_65) | `tb/top/README.rst` |
 | Full-length cases | 6 of 6 pass (commit 8646858): every beam at 200 Mb/s from a backlog within 0.013% at 64 and at 65 bytes, the 64- and 65-byte line-rate cases within 0.052%, mixed_long within 0.587% of 120 Mb/s | `runs/release/README.md` |
@@ -68,9 +68,9 @@ Figures name the commit of the RTL they were measured on.
 
 Each item gives its reason. The checks that fail in `make test` are also listed in `tests/known_misses.tsv`.
 
-1. **The whole design does not fit the device.** 92,101 TRELLIS_COMB cells of 83,640 (110%), with 41,902 flip-flops and 138 EBRs, at commit 5c37e99 (`make pack`), up from 91,668 at ab5105e and 89,453 (106%) at commit f2aafa3, because the mends since then added logic. Out of context each engine group grew by 290 LUT4, the buffer by 196 TRELLIS_COMB for its read queue, each framer by 31 LUT4 and the ingress receiver by 93 LUT4 and then by 408 TRELLIS_COMB for the lane-order change (`runs/ooc/README.md`, fourth round); the other 1,200 or so cells were not broken down, and the buffer's charge-RAM walk and error addresses were not measured on their own. At f2aafa3 the two engine groups hold 47,262 of it (23,631 each), the buffer manager 17,887 and the eight framers 14,120. Local cuts in every unit gave about 10% this round; `runs/area/README.md` (third round) shows why the engine group needs its sequencer copy rebuilt to a LUT budget (step E3) and gives the next steps for the buffer and the framers. The designs of the two largest steps are written and reviewed but not built: Engine group sequencer datapath (12,486 LUTs a group estimated, above its 12,000 limit, and its worst-case cycle budget misses the link and framer bounds) and Shared framer control (about 8,830 LUTs for the eight framers). With both the design would pack to about 62,000 LUTs (74%).
+1. **The whole design does not fit the device.** 92,831 TRELLIS_COMB cells of 83,640 (111%), with 42,972 flip-flops and 138 EBRs, at commit c91b9c4 (`make pack`), up from 92,087 at 67f6265, 91,668 at ab5105e and 89,453 (106%) at commit f2aafa3, because the mends since then added logic. The last step added 203 cells with the ingress receiver's run-based lane-order settling and its timing repairs (92,290 on 8646858) and 541 with the buffer's timing repairs, most of them because four of its blocks now keep their own hierarchy (out of context the buffer grew by 52 cells). Out of context each engine group grew by 290 LUT4, the buffer by 196 TRELLIS_COMB for its read queue, each framer by 31 LUT4 and the ingress receiver by 93 LUT4 and then by 408 TRELLIS_COMB for the lane-order change (`runs/ooc/README.md`, fourth round); the other 1,200 or so cells were not broken down, and the buffer's charge-RAM walk and error addresses were not measured on their own. At f2aafa3 the two engine groups hold 47,262 of it (23,631 each), the buffer manager 17,887 and the eight framers 14,120. Local cuts in every unit gave about 10% this round; `runs/area/README.md` (third round) shows why the engine group needs its sequencer copy rebuilt to a LUT budget (step E3) and gives the next steps for the buffer and the framers. The designs of the two largest steps are written and reviewed but not built: Engine group sequencer datapath (12,486 LUTs a group estimated, above its 12,000 limit, and its worst-case cycle budget misses the link and framer bounds) and Shared framer control (about 8,830 LUTs for the eight framers). With both the design would pack to about 62,000 LUTs (74%).
 2. **No whole-design place and route has run**, because the design does not fit. There is therefore no whole-design placement picture, Fmax or hold figure per clock, routed clock-crossing delay, whole-design copy check of the placement, or bitstream. The floorplan's zones are not yet drawn for the present unit sizes: on the netlist of f2aafa3 its pre-place step reports that the buffer's copies need 105 columns of the buffer zone's 98, so the zones must be redrawn once the engine groups shrink.
-3. **The engine group and the buffer manager miss their clocks out of context.** The engine group never routed (heap placement estimate 44 to 47 MHz against 120 MHz, router2 left about 3,800 overused wires after 25 minutes), because each copy computes every field of its working records in one next-state function. The buffer core reaches 84.6 and 86.4 MHz against 120 MHz and sram_clk 171.0 and 173.2 MHz against 177 MHz without copy regions; its worst paths are valid and ready chains between its copy groups, 80 to 90% routing. With its copies in regions the static placer failed to legalise three times in four and the core clock fell by about 17 MHz.
+3. **The engine group and the buffer manager miss their clocks out of context.** The engine group never routed (heap placement estimate 44 to 47 MHz against 120 MHz, router2 left about 3,800 overused wires after 25 minutes), because each copy computes every field of its working records in one next-state function. The buffer core reaches 95.7 and 95.1 MHz against 120 MHz without copy regions (sram_clk now meets 177 MHz on both seeds, commit c91b9c4); its worst core paths run through the read copies' state and the read context RAM's syndrome, 78 to 84% routing. With its copies in regions the static placer failed to legalise three times in four and the core clock fell by about 17 MHz.
 4. **Ingress training time:** full training needs 295.7 us of idle words after a restart, 4 us inside the 300 us the router must send.
 5. **CI time depends on the buffer bench.** A dry run of `.ci/run` in a fresh clone of commit 34b5239 with an empty HOME and Debian's python3 first on the PATH exited 0 after 740 s (12 min 20 s), with pack as the only known miss, while a netlist smoke test ran beside it. The buffer unit testbench (737 s there, its Verilator and Icarus runs side by side, Icarus the longer) is the longest check, then the engine bench (587 s), the host bench (382 s), whole-design synthesis with pack (353 s) and the ingress bench (321 s, its lane skew scenario beside its other runs).
 6. **The engine group's unit testbench checks enqueue backlog, not latency.** With the whole ingress on one beam while the other three run at 200 Mb/s, up to 6 offered enqueues of that beam wait (at most 16 allowed, the capacity of the dispatcher's FIFO and its output stage), because each beam holds one enqueue and takes none while its own decision runs; the specification gives no per-enqueue latency. The bench drives enqueues faster than the real dispatcher, which offers one descriptor every 8 cycles at most. Its case with a double error injected into a queue record 100 cycles after its enqueue starts its drain 40 cycles after the flip, because host accesses aligned to the cycle count let a decision's read, modify and write of that record overwrite the flipped bits unreported; such an upset inside a read, modify and write is lost without a report, though no state is lost.

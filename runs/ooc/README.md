@@ -236,3 +236,55 @@ worst rx_clk path of 8646858 runs from copy C's voted step count through the cen
 RAM's adder (seed 2). `ingress_8646858_seed3.png` shows seed 3: copy A red, copy B green, copy C
 blue, other logic grey. The copy check was not run on these placements, and no hold
 figure is reported out of context.
+
+## Sixth round: buffer manager after the read queue and the error addresses
+
+The buffer manager was run with the options of the third round (`OOC_CLOCKS="core_clk=120
+sram_clk=177.02"`, seeds 1 and 2, without copy regions) on 67f6265 and on the RTL of c91b9c4. The
+read queue (3d262b0), the abort count, error addresses and charge walk (aaac724) had left it below the
+third-round figures of fda6070.
+
+| RTL | LUT cells | FF | RAMW | core_clk seeds 1, 2 (MHz) | sram_clk seeds 1, 2 (MHz) |
+|---|---|---|---|---|---|
+| fda6070 (third round) | 17,887 | | | 84.62, 86.44 | 171.00, 173.16 |
+| 67f6265 | 18,621 | 9,864 | 139 | 83.80, 82.69 | 162.39, 174.46 |
+| c91b9c4 | 18,673 | 10,118 | 143 | 95.72, 95.08 | 184.71, 178.03 |
+
+```
+Info: 2.38 ns logic, 9.72 ns routing      67f6265, seed 2, core_clk
+ERROR: Max frequency for clock 'core_clk': 95.08 MHz (FAIL at 120.00 MHz)      c91b9c4, seed 2
+Info: 1.65 ns logic, 8.86 ns routing
+Info: Max frequency for clock 'sram_clk': 178.03 MHz (PASS at 177.02 MHz)      c91b9c4, seed 2
+```
+
+On 67f6265 the worst core_clk path ran from the return path's link requester through each read and
+cells copy's 4-bit requester comparison, and the worst sram_clk paths from the controller's state into
+its own reset inputs and from its local availability flag. The repairs, each made on the path of a
+failing seed:
+
+* The return copies register a one-hot owner per requester, decoded a cycle ahead, and the read and
+  cells copies match on it.
+* Valid and take signals that cross between copy groups (ECC FIFO loads, track and record takes,
+  info wanted, the spare valid) leave from each copy's own registers, and the late take is joined in
+  after the vote.
+* The read copy holds its last pick one-hot, finds the masked and plain lowest bits side by side, and
+  registers its length comparisons with the row decode.
+* The SECDED syndrome of the ECC FIFOs and of the read context RAM is formed on the way into its
+  register, so only the column search follows it. Each rewritten encoder and decoder pair was proved
+  equal to the old one for all inputs with a yosys SAT miter, which fails on a planted bad variant.
+* The SRAM controller decodes its slot enables from the next state, drives its ports and command
+  ready from the copy's own state, keeps the corrected command register in each copy, decides the
+  bus turnaround with the take, and has its word address adder in a module of its own. Its eight
+  tristate group registers had been merged by synthesis into one flip-flop with 72 loads; each is now
+  a module of its own.
+* The command FIFO keeps its 118-bit word in four parts, each with its own pointer comparison and read
+  address, which takes four more LUT RAM cells.
+* The asynchronous FIFO, the ECC FIFO, the SRAM controller and the read side keep their own hierarchy.
+
+A logging copy of the buffer unit testbench compared every port change, the SRAM pins included,
+against the unmodified RTL after each step (284,708 changes, all equal); a planted change of the track
+take was caught by it, while a planted change of a RAM enable was not, so enable-only differences are
+outside what that comparison sees. The worst core_clk path of c91b9c4 is the read context RAM's
+syndrome (seed 2). `buffer_c91b9c4_seed2.png` shows seed 2: copy A red, copy B green, copy C blue,
+other logic grey. core_clk still misses 120 MHz. No hold figure is reported out of context, the copy
+check was run on the synthesized netlist only (passed), and the single-upset campaign was not run.

@@ -49,7 +49,7 @@ Figures name the commit of the RTL they were measured on.
 | Reference model | 35 unit tests pass | `model/` |
 | Murphi models of the remap protocol | pass, 7 runs and 15 counterexample runs, including one sequencer serving the source and target beams of a move | `runs/murphi/README.md` |
 | Pin plan | 185 pins placed, pin check passes and rejects two bad inputs | `doc/pin_plan.rst` |
-| Unit testbenches | engine group, buffer, ingress, framer and host pass (commit 40fa80c, `make test`; the engine group's bench checks backlog, known issue 6) | `tb/unit/` |
+| Unit testbenches | engine group, buffer, ingress, framer and host pass (commit c91b9c4, `make test`; the engine group's bench checks backlog, known issue 6) | `tb/unit/` |
 | Planted bugs | 4 of 4 caught | `tests/cases/planted_bugs.tsv` |
 | Copy check | conclusive on out-of-context placements with the pre-route repair; its self-test passes and fails on each of eight bad inputs | `runs/ooc/README.md`, third round |
 | Dispatcher, host interface, framer timing | met out of context a third above their clocks (commits 932ffdf, ba7e9c7) | `runs/ooc/README.md` |
@@ -58,7 +58,7 @@ Figures name the commit of the RTL they were measured on.
 | Buffer timing | core 95.7 and 95.1 MHz against 120 MHz (missed), sram 184.7 and 178.0 MHz against 177 MHz (met) out of context on seeds 1 and 2 without copy regions (commit c91b9c4); lower with regions (third round) | `runs/ooc/README.md`, sixth round |
 | Whole-design size | 92,831 LUT cells of 83,640 (111%), 42,972 flip-flops and 138 EBRs, does not fit (commit c91b9c4) | `make pack`, breakdown in `runs/area/README.md` |
 | Whole-design place and route | not possible, the design does not fit | |
-| Top-level testbench | 45 of 45 short cases pass (commit 40fa80c), among them every beam at 200 Mb/s from a backlog within 0.28% at 64 bytes and 0.37% at 65 bytes (line_rate_200_64, line_rate_200_65) | `tb/top/README.rst` |
+| Top-level testbench | 45 of 45 short cases pass (commit c91b9c4), among them every beam at 200 Mb/s from a backlog within 0.28% at 64 bytes and 0.46% at 65 bytes (line_rate_200_64, line_rate_200_65) | `tb/top/README.rst` |
 | Full-length cases | 6 of 6 pass (commit 8646858): every beam at 200 Mb/s from a backlog within 0.013% at 64 and at 65 bytes, the 64- and 65-byte line-rate cases within 0.052%, mixed_long within 0.587% of 120 Mb/s | `runs/release/README.md` |
 | Netlist smoke test | passes on the synthesized netlist of commit 8646858 and fails on its copy with beam_data[3] stuck low | `tb/top/README.rst`, `runs/release/README.md` |
 | Four-state run | no unknown control output after reset in 2,200 samples (Icarus, commit 8646858) | `make -C tb/top fourstate` |

@@ -120,3 +120,20 @@ The four-state Icarus run (`make -C tb/top fourstate`) was run on the same RTL, 
 (`make netlist`, 48 minutes) passed on the whole-design synthesis of 8646858 and failed, as it must, on
 its copy with beam_data[3] stuck low (packets of beam 3 lost). The ingress output now takes one more core
 cycle, which moves every packet by 11 ns; the rate errors moved by at most 0.006 points.
+
+
+## Run on the RTL of c91b9c4
+
+After the buffer's timing repairs, the same set was run on the top-level testbench of commit 2aec7ba (RTL of
+c91b9c4, six cases side by side), with line coverage over the 45 short cases, the four-state run and the
+netlist smoke test (40 minutes). Every case passes with the same worst beam errors as on 8646858
+(0.013%, 0.013%, 0.052%, 0.023% and 0.587%; fill_store 1,399 s, 48,438 sent and 47,790 admitted and
+delivered), as expected of a change that left every buffer port change as it was.
+
+```
+coverage: 3921 of 4204 RTL lines, 93.3% (target 90%)
+fourstate: 2200 samples, 0 with an unknown control output
+netlist: smoke fails with packets of beam 3 lost, as it must
+```
+
+The smoke case passes on the netlist of c91b9c4 and fails on its copy with beam_data[3] stuck low.

@@ -1530,13 +1530,16 @@ must end within 1 ms of the clock's return, which is 25,000 ref_clk or
 Lane centring runs only after configuration, an ingress clock loss, a link
 restart (ingress CONTROL bit 0) or a failed realignment. A core, PLL, board
 or host rx reset keeps the centred delays, and the receiver realigns on the
-idle pairs between frames. The deskew is taken when it is found in two
-consecutive cycles, and the link locks once 4 exact A/B pairs are counted.
-The link is then locked within 5.2 µs + 4 × 8,192 rx_clk cycles (267 µs)
-of the end of the reset, provided the gaps between frames hold pairs of idle
-words, and otherwise full training needs an idle stretch of 300 µs. A clock
-loss that starts and ends inside one of those resets is not seen, and the
-old delays are kept.
+idle pairs between frames. The deskew is taken when every lane shows an A/B
+pair and the deskew is the same in two consecutive cycles, in two separate
+gaps between frames or for 8 cycles in one. The link locks once 4 exact A/B
+pairs are counted and, where the order of a lane pair one word apart is open,
+once a frame has passed its CRC or 1,040 training words have passed. The link
+is then locked within 5.2 µs + 4 × 8,192 rx_clk cycles (267 µs) of the end of
+the reset, provided the gaps between frames hold pairs of idle words, and
+otherwise full training needs an idle stretch of 300 µs. A clock loss that
+starts and ends inside one of those resets is not seen, and the old delays
+are kept.
 
 Scrub pace
 ----------

@@ -116,7 +116,9 @@ STATUS
      - Meaning
    * - 0
      - locked
-     - The link is framing packets. Reads zero while held is set.
+     - The link is framing packets in a known lane order. Reads zero while
+       held is set, and while a quick realignment waits to settle an open
+       lane order (phase 9).
    * - 7:4
      - phase
      - Training phase: 0 load, 1 settle, 2 measure, 3 evaluate, 4 step,
@@ -181,14 +183,18 @@ receiver orders such a pair in one of three ways.
   if at least 32 training words in both orders come before the lock, and any
   one after at least 1,040 training words in both orders, more than a frame
   can hold. Under the interface the first one is the router's first frame
-  after its idle words.
+  after its idle words. A frame that passes its CRC settles the order too.
 
-A retrain or a reset that keeps the taps takes the order last taken for such
-a pair, and the order stays open, so only a run of 1,040 training words can
-change it then. A retrain after a lock in which no frame passed its CRC takes
-the other order, so a wrong order costs the frames up to the retrain that it
-causes. Full training forgets the order and starts again from the
-lowest-numbered lane.
+A retrain or a reset that keeps the taps takes the order last taken for such a
+pair, and the order stays open. The link then frames packets and delivers
+those that pass their CRC, but reads locked only once a frame has passed its
+CRC in that order or 1,040 training words have passed, so that the next start
+of frame settles it. If neither happens
+within the 4,096 cycles that the attempt has for its check (see below), the
+next attempt takes the other order. A frame that starts in a wrong order is
+therefore lost only before the link reads locked. A retrain after a lock in
+which no frame passed its CRC takes the other order too. Full training forgets
+the order and starts again from the lowest-numbered lane.
 
 Framing runs four words behind the training checks to leave time for the
 swap. The deskewed words must alternate A and B for 64 cycles before framing
@@ -204,16 +210,24 @@ a frame with a bad CRC, a gap between frames that holds a word other than a
 training word or the start of frame, and each 34th such word of one gap (the
 34th, the 68th and so on, so the eighth failure falls on the 238th).
 A good frame clears the count, and the eighth failure starts the retrain in
-the next cycle. The receiver then takes the deskew once every lane shows its A
-nibble in a consistent position in two cycles running, and locks as soon as it
-has seen 4 exact pairs of training words (A then B, or B then A), which must
-happen within 4,096 cycles (33 µs). Data can show a false A nibble, and a lane then taken a word late
-still shows single training words by chance, so single words are not counted.
-After 4 such attempts, or if no deskew is seen within 4,096 cycles, full
-training follows. The gaps between frames must therefore hold pairs of idle
-words, which the payload limit of 1.6 Gb/s leaves on average (2.6 idle words a
-frame at 65 bytes). In the unit testbench the link is back in lock 2.0 µs
-after the eighth bad frame, and 2.5 µs after a lane slips by one bit under full
+the next cycle. The receiver then takes the deskew once every lane shows an A
+nibble next to a B nibble and the lanes give the same deskew in two cycles
+running, in two separate gaps between frames or for 8 cycles in one. It looks
+for these pairs in the five newest nibbles of each lane, which hold the pair
+of a lane almost a word later than the others in two cycles, so pairs of idle
+words between frames are enough. A single gap is not, because frame data next
+to it can form a pair of its own on one lane. It locks as soon
+as it has seen 4 exact pairs of training words (A then B, or B then A), and
+where a lane order is open, once the order is settled as given above. Both
+must happen within 4,096 cycles (33 µs) of the deskew. Data can show a false
+pair, and a lane then taken a word late still shows single training words by
+chance, so single words are not counted. After 4 such attempts, or if no
+deskew is seen within 4,096 cycles, full training follows. The gaps between
+frames must therefore hold pairs of idle words, which the payload limit of
+1.6 Gb/s leaves on average (2.6 idle words a frame at 65 bytes). While an
+attempt waits for its order to settle, failures count as above, except the
+34th words of a gap. In the unit testbench the link is back in lock 2.0 µs
+after the eighth bad frame, and 2.8 µs after a lane slips by one bit under full
 64-byte traffic.
 
 A core, PLL, board or host rx reset keeps the taps and takes the same quick
@@ -322,3 +336,18 @@ frame holds training words and a start of frame in the other order, sent
 first after lock and again after a retrain, and a retrain before the first
 frame must take the other order. Every good frame that starts after the lock
 must arrive, and LANE_SELECT must not change where the order was right.
+
+A fourth run (``+relock``) resets the receiver with a 4.6 µs pulse of
+ref_reset, which keeps the taps as a host rx reset does, on links without
+jitter with the clock edge at the start of the bit. The reset follows a full
+training before any frame, with lane 0 late by 7.975, 7.978, 7.981, 7.983,
+7.984 and 7.985 ns, by 6.0 ns and not at all. From the end of the reset, 160
+frames of 64 to 363 bytes go to eight terminals two to four idle words apart,
+and further apart where the payload would pass 1.6 Gb/s and its burst of
+2,100 bytes. With lane 0 late by 7.98 ns, the run also resets the receiver in
+mid-traffic once the first frames have settled the lane order, and then starts
+a retrain with eight bad frames. The link must lock within 267 µs of the end
+of the reset, or within 4 × 8,192 rx_clk cycles of the eighth bad frame. Every
+good frame that starts after the lock must arrive, no frame may fail its CRC
+after the lock, and LANE_SELECT must end in the right order, with lanes 1 to 3
+as the reference and lane 0 later by its skew in whole bits.

@@ -12,6 +12,7 @@ module ingress_datapath (
   input  logic [27:0]               control_taps,
   input  logic [11:0]               control_order,
   input  logic                      control_locked,
+  input  logic                      control_quick,
   input  logic [5:0]                control_frame,
   input  logic [1:0]                control_position,
   input  logic                      control_first_word,
@@ -46,8 +47,7 @@ module ingress_datapath (
   logic        locked;
   logic [FRAMES-1:0] frame;
   logic [3:0]  slot_load;
-  logic        first_word;
-  logic        accept;
+  logic        header_take;
   logic        last_word;
   logic [15:0] word_q;
   logic [10:0] length;
@@ -74,10 +74,8 @@ module ingress_datapath (
   logic [OVERFLOW_WIDTH-1:0] overflow_count;
   logic        hold_finish_last;
   logic [3:0]  alternating;
-  logic [3:0]  found;
   logic [11:0] position;
   logic [11:0] position_next;
-  logic [3:0]  found_next;
   logic [3:0]  steady;
   logic [7:0]  offset;
   logic [3:0]  fits;
@@ -91,6 +89,14 @@ module ingress_datapath (
   logic [15:0] later_next;
   logic [31:0] taps_tied;
   logic [15:0] tap_later;
+  logic [16:0] nibble_a [4];
+  logic [16:0] nibble_b [4];
+  logic [12:0] pair_ab [4];
+  logic [12:0] pair_ba [4];
+  logic [3:0]  group_found [4];
+  logic [11:0] group_value [4];
+  logic [11:0] pair_position;
+  logic [3:0]  pair_found;
   logic [3:0]  fits_delayed;
   logic [11:0] position_delayed;
   logic [3:0]  found_delayed;
@@ -102,7 +108,15 @@ module ingress_datapath (
   logic [11:0] fresh_last;
   logic        split;
   logic        ambiguous;
+  logic        aligned_now;
+  logic        aligned_early;
   logic        aligned;
+  logic        quick;
+  logic [11:0] held;
+  logic        held_match;
+  logic [2:0]  run;
+  logic [11:0] candidate_now;
+  logic        ambiguous_now;
   logic [11:0] candidate;
   logic        start_of_frame;
   logic        stray;
@@ -111,9 +125,9 @@ module ingress_datapath (
   logic        crc_good;
 
   // capture four bits a lane, newest nibble on top
-  // Training is measured on the three newest nibbles and frames are taken four words later, so
-  // that a start of frame seen in the other order of an ambiguous lane pair reaches the copies
-  // before its word is framed.
+  // The sweep measures the three newest nibbles, the deskew the five newest, and frames are taken
+  // four words later, so that a start of frame seen in the other order of an ambiguous lane pair
+  // reaches the copies before its word is framed.
   always_ff @(posedge clk) begin
     nibbles <= rx_nibbles;
     for (int k = 0; k < 4; k++)
@@ -131,18 +145,14 @@ module ingress_datapath (
   always_comb begin
     for (int k = 0; k < 4; k++) begin
       position_next[3*k +: 3] = '0;
-      found_next[k]           = 1'b0;
       for (int p = 7; p >= 0; p--)
-        if (recent[k][p +: 4] == TRAINING_A[4*k +: 4]) begin
+        if (recent[k][p +: 4] == TRAINING_A[4*k +: 4])
           position_next[3*k +: 3] = 3'(p);
-          found_next[k]           = 1'b1;
-        end
     end
   end
 
   always_ff @(posedge clk) begin
     position <= position_next;
-    found    <= found_next;
     for (int k = 0; k < 4; k++) begin
       alternating[k] <= recent[k][11:8] == ~recent[k][7:4];
       steady[k]      <= position_next[3*k +: 2] == position[3*k +: 2];
@@ -168,6 +178,59 @@ module ingress_datapath (
   always_ff @(posedge clk) begin
     pair_after      <= pair_spaced;
     pair_after_last <= pair_after;
+  end
+
+  // find an A/B pair on each lane for the deskew
+  // An A nibble next to its B nibble is far rarer in frame data than an A nibble alone, and the
+  // window of five nibbles holds the pair of a lane almost a word later than another in two
+  // cycles running, so one pair of idle words between frames is enough. Positions repeat every
+  // 8 bits, so each pair gives the position of its A nibble modulo 8.
+  always_comb begin
+    for (int k = 0; k < 4; k++)
+      for (int q = 0; q < 17; q++) begin
+        nibble_a[k][q] = history[k][8 + q +: 4] == TRAINING_A[4*k +: 4];
+        nibble_b[k][q] = history[k][8 + q +: 4] == TRAINING_B[4*k +: 4];
+      end
+  end
+
+  // mark the pairs, then find the lowest in each group of four positions and the lowest group
+  // Each pair gives its A nibble's position modulo 8, so group g gives g[0], flipped for a B
+  // nibble first, above the two bits of its place in the group.
+  always_ff @(posedge clk) begin
+    for (int k = 0; k < 4; k++)
+      for (int q = 0; q < 13; q++) begin
+        pair_ab[k][q] <= nibble_a[k][q] && nibble_b[k][q + 4];
+        pair_ba[k][q] <= nibble_b[k][q] && nibble_a[k][q + 4];
+      end
+  end
+
+  always_ff @(posedge clk) begin
+    for (int k = 0; k < 4; k++)
+      for (int g = 0; g < 4; g++) begin
+        group_found[k][g]       <= 1'b0;
+        group_value[k][3*g +: 3] <= '0;
+        for (int i = 3; i >= 0; i--)
+          if (4*g + i < 13) begin
+            if (pair_ab[k][4*g + i]) begin
+              group_found[k][g]       <= 1'b1;
+              group_value[k][3*g +: 3] <= {g[0], 2'(i)};
+            end
+            if (pair_ba[k][4*g + i]) begin
+              group_found[k][g]       <= 1'b1;
+              group_value[k][3*g +: 3] <= {!g[0], 2'(i)};
+            end
+          end
+      end
+  end
+
+  always_ff @(posedge clk) begin
+    for (int k = 0; k < 4; k++) begin
+      pair_position[3*k +: 3] <= '0;
+      for (int g = 3; g >= 0; g--)
+        if (group_found[k][g])
+          pair_position[3*k +: 3] <= group_value[k][3*g +: 3];
+      pair_found[k] <= group_found[k] != '0;
+    end
   end
 
   // order every lane pair
@@ -206,7 +269,7 @@ module ingress_datapath (
     for (int r = 0; r < 4; r++) begin
       fits[r] = 1'b1;
       for (int k = 0; k < 4; k++) begin
-        distance = position[3*k +: 3] - position[3*r +: 3];
+        distance = pair_position[3*k +: 3] - pair_position[3*r +: 3];
         if (distance > 3'd4 || (distance == 3'd4 && !later[4*r + k]))
           fits[r] = 1'b0;
       end
@@ -223,8 +286,8 @@ module ingress_datapath (
 
   always_ff @(posedge clk) begin
     fits_delayed     <= fits;
-    position_delayed <= position;
-    found_delayed    <= found;
+    position_delayed <= pair_position;
+    found_delayed    <= pair_found;
     consistent       <= fits_delayed != '0 && found_delayed == 4'b1111;
     for (int k = 0; k < 4; k++)
       fresh[3*k +: 3] <= {1'b0, reference[1:0]} + (position_delayed[3*k +: 3] - reference);
@@ -242,9 +305,27 @@ module ingress_datapath (
   always_ff @(posedge clk) begin
     consistent_last <= consistent;
     fresh_last      <= fresh;
-    aligned         <= consistent && consistent_last && fresh == fresh_last;
-    candidate       <= fresh;
-    ambiguous       <= split;
+    aligned_now     <= consistent && consistent_last && fresh == fresh_last;
+    candidate_now   <= fresh;
+    ambiguous_now   <= split;
+  end
+
+  // After a reset that keeps the taps or a retrain, also require the same deskew in two separate
+  // gaps between frames, or in one run of 8 cycles. Frame data next to a pair of idle words can
+  // form a pair of its own on one lane, below the idle pair, and so give a wrong deskew in two
+  // cycles running.
+  always_ff @(posedge clk) begin
+    quick         <= control_quick;
+    aligned_early <= aligned_now;
+    if (aligned_now)
+      held <= candidate_now;
+    if (aligned_now && !aligned_early)
+      held_match <= candidate_now == held;
+    run <= aligned_now ? run + 3'(run != 3'd7) : '0;
+    aligned   <= aligned_now && (!quick || run == 3'd7 ||
+                                 (aligned_early ? held_match : candidate_now == held));
+    candidate <= candidate_now;
+    ambiguous <= ambiguous_now;
   end
 
   // select each lane's nibble and classify the word
@@ -310,8 +391,8 @@ module ingress_datapath (
     frame         <= control_frame;
     for (int i = 0; i < 4; i++)
       slot_load[i] <= control_locked && control_frame[FRAME_PAYLOAD] && control_position == 2'(i);
-    first_word    <= control_first_word;
-    accept        <= control_accept;
+    header_take   <= control_locked && control_frame[FRAME_PAYLOAD] && control_first_word &&
+                     control_accept;
     last_word     <= control_last_word;
     word_q        <= word_delayed;
     crc_start     <= control_locked && control_frame[FRAME_HUNT];
@@ -357,25 +438,26 @@ module ingress_datapath (
     else
       stage <= '0;
 
+    // The header entry's enable is decoded a cycle ahead, which keeps the frame state off the
+    // staging register's wide multiplexer.
+    if (header_take && !fifo_reset) begin
+      if (hold_finish) begin
+        dropped <= 1'b1;
+      end else begin
+        stage_valid       <= 1'b1;
+        stage.header      <= 1'b1;
+        stage.data[10:0]  <= {header_high[4:0], header_low};
+        stage.data[26:16] <= header_high[15:5];
+        packet_live       <= 1'b1;
+        damaged           <= 1'b0;
+      end
+    end
+
     if (locked) begin
       if (frame[FRAME_HEADER1])
         header_low <= word_q[15:10];
       if (frame[FRAME_HEADER2])
         header_high <= word_q;
-      if (frame[FRAME_PAYLOAD]) begin
-        if (first_word && accept && !fifo_reset) begin
-          if (hold_finish) begin
-            dropped <= 1'b1;
-          end else begin
-            stage_valid       <= 1'b1;
-            stage.header      <= 1'b1;
-            stage.data[10:0]  <= {header_high[4:0], header_low};
-            stage.data[26:16] <= header_high[15:5];
-            packet_live       <= 1'b1;
-            damaged           <= 1'b0;
-          end
-        end
-      end
       if (frame[FRAME_CRC1])
         crc_low <= word_q;
       if (frame[FRAME_CRC2]) begin

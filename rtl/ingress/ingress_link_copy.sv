@@ -56,6 +56,8 @@ module ingress_link_copy (
   logic        lock;
   logic        retrain;
   logic        step_tap;
+  logic        attempt_over;
+  logic        good_frame;
   logic        quiet_full;
   logic        quiet_fresh;
   logic        settle;
@@ -149,7 +151,8 @@ module ingress_link_copy (
     work_next.ending[LINK_VERIFY]      = voted.quick ? at_bit(voted.count, 4'(QUICK_BIT)) :
                                          at_bit(voted.count, 4'(VERIFY_BIT)) &&
                                          voted.count[VERIFY_SETTLE_BIT];
-    work_next.ending[LINK_LOCKED]      = at_bit(voted.count, 4'(GARBAGE_BIT));
+    work_next.ending[LINK_LOCKED]      = at_bit(voted.count, voted.quick ? 4'(QUICK_BIT) :
+                                                                           4'(GARBAGE_BIT));
     work_next.ending                   = work_next.ending & voted.phase;
     work_next.verify_check             = voted.phase[LINK_VERIFY] &&
                                          voted.count[VERIFY_BIT:VERIFY_SETTLE_BIT] != '0;
@@ -158,6 +161,11 @@ module ingress_link_copy (
 
     next       = voted;
     next.count = voted.count + 13'd1;
+
+    // The quiet count stops where it first has both bits set, so those bits tell that it is full.
+    quiet_full           = voted.quiet[QUIET_BIT] && voted.quiet[QUIET_STOP_BIT];
+    quiet_fresh          = voted.quiet[QUIET_BIT:FRESH_BIT] != '0;
+    work_next.order_open = voted.ambiguous && !voted.fresh && !quiet_full;
 
     work_next.move       = '0;
     work_next.first_word = 1'b0;
@@ -315,17 +323,29 @@ module ingress_link_copy (
       next.idle_seen = voted.idle_seen + 3'd1;
     if (voted.phase[LINK_VERIFY] && voted.idle_seen[2])
       lock = 1'b1;
-    if (ended[LINK_VERIFY] && voted.quick && !voted.idle_seen[2]) begin
+    // A quick lock with an open lane order reads as locked only once a frame passes its CRC or
+    // 1,040 training words have passed, and the attempt keeps its window until then. An attempt
+    // that runs out tries the other order of an open pair next.
+    // The end of the wait is registered, to keep the quiet count off the count restart.
+    work_next.quick_done = voted.phase[LINK_LOCKED] && voted.quick &&
+                           (!voted.ambiguous || quiet_full);
+    attempt_over = (ended[LINK_VERIFY] && voted.quick && !voted.idle_seen[2]) ||
+                   (ended[LINK_LOCKED] && state.working.wait_open);
+    if (attempt_over) begin
       if (&voted.attempts)
         fail = 1'b1;
       else
         next.attempts = voted.attempts + 2'd1;
+      if (voted.ambiguous)
+        next.swap = !voted.swap;
     end
     if (lock) begin
       next.failures = '0;
-      next.quick    = 1'b0;
+      next.quick    = voted.quick && voted.ambiguous;
       next.proven   = 1'b0;
     end
+    if (state.working.quick_done)
+      next.quick = 1'b0;
 
     // follow the frames
     // The frame state is held at FRAME_HUNT outside LINK_LOCKED. The header length comes decoded
@@ -359,14 +379,14 @@ module ingress_link_copy (
     // settle an open lane order where training words give way to a start of frame
     // Frame content can look like training words and a start of frame, so only the first run after
     // full training, which the router sends before any frame, or a run longer than any frame
-    // counts. The run is judged a cycle ahead, on the count before the word now seen. The count
-    // stops where it first has both bits set, so those bits tell that it is full.
-    quiet_full             = voted.quiet[QUIET_BIT] && voted.quiet[QUIET_STOP_BIT];
-    quiet_fresh            = voted.quiet[QUIET_BIT:FRESH_BIT] != '0;
+    // counts. The run is judged a cycle ahead, on the count before the word now seen, and so are
+    // the lock and the open order, which only a retrain or a frame that passes its CRC can end in
+    // that cycle.
+    good_frame             = link.crc_valid && link.crc_good;
     work_next.settle_armed = voted.phase[LINK_LOCKED] && voted.ambiguous && link.quiet_word &&
-                             (quiet_full || voted.fresh);
-    settle                 = state.working.settle_armed && voted.phase[LINK_LOCKED] &&
-                             voted.frame[FRAME_HUNT] && voted.ambiguous && !link.quiet_word;
+                             (quiet_full || voted.fresh) && !voted.failures[3] && !good_frame;
+    settle                 = state.working.settle_armed && voted.frame[FRAME_HUNT] &&
+                             !link.quiet_word;
     if (settle && (link.start_taken || link.start_other))
       next.ambiguous = 1'b0;
     if (settle && link.start_other) begin
@@ -382,8 +402,20 @@ module ingress_link_copy (
       next.quiet = '0;
     else if (!quiet_full)
       next.quiet = voted.quiet + 11'd1;
-    if (link.crc_valid && link.crc_good)
+
+    // Whether a quick lock still waits for its order in the next cycle is flagged a cycle ahead,
+    // to keep the quiet count off the phase logic. The count fills from 1,039, the one value below
+    // 1,040 with bit 10 and bits 3:0 set.
+    work_next.wait_open = voted.phase[LINK_LOCKED] && voted.quick && voted.ambiguous &&
+                          !good_frame &&
+                          !(link.quiet_word && (quiet_full ||
+                                                (voted.quiet[QUIET_BIT] &&
+                                                 &voted.quiet[QUIET_STOP_BIT-1:0])));
+    // A frame that passes its CRC proves the order taken.
+    if (good_frame)
       next.proven = 1'b1;
+    if (good_frame && voted.phase[LINK_LOCKED])
+      next.ambiguous = 1'b0;
 
     // count bad frames and gap words
     garbage = voted.frame[FRAME_HUNT] && link.stray;
@@ -402,10 +434,17 @@ module ingress_link_copy (
 
       // Count one more failure at every 34th word of a gap that is neither a training word nor a
       // start of frame, because a misaligned lane hides every start of frame and so ends no gap.
-      restart = !garbage || ended[LINK_LOCKED];
-      if (garbage && ended[LINK_LOCKED])
+      // While a quick lock waits for its order the count times the attempt instead. Whether the
+      // count follows the gap is flagged a cycle ahead, which keeps the vote of the phase off the
+      // count restart.
+      if (!voted.quick && garbage && ended[LINK_LOCKED])
         failed = 1'b1;
     end
+    work_next.gap_count = voted.phase[LINK_LOCKED] && !voted.quick;
+    if (state.working.gap_count)
+      restart = !garbage || ended[LINK_LOCKED];
+    if (state.working.quick_done)
+      restart = 1'b1;
 
     // Each gap error is counted once a gap.
     if (!voted.phase[LINK_LOCKED] || (voted.frame[FRAME_HUNT] && link.start_of_frame))
@@ -436,8 +475,7 @@ module ingress_link_copy (
     next.phase[LINK_ALIGN]  = (voted.phase[LINK_ALIGN] && !ended[LINK_ALIGN] &&
                                !(voted.quick && link.aligned)) ||
                               (ended[LINK_CENTRE_STEP] && state.working.tap_last) ||
-                              (ended[LINK_VERIFY] && voted.quick && !voted.idle_seen[2] &&
-                               !(&voted.attempts)) ||
+                              (attempt_over && !(&voted.attempts)) ||
                               retrain;
     next.phase[LINK_SETTLE]      = next.phase[LINK_SETTLE] || ended[LINK_LOAD] ||
                                    (ended[LINK_STEP] && !state.working.tap_last);
@@ -453,7 +491,7 @@ module ingress_link_copy (
     next.phase[LINK_VERIFY]      = (voted.phase[LINK_VERIFY] && !ended[LINK_VERIFY] && !lock) ||
                                    (voted.phase[LINK_ALIGN] && link.aligned &&
                                     (voted.quick || ended[LINK_ALIGN]));
-    next.phase[LINK_LOCKED]      = (voted.phase[LINK_LOCKED] && !retrain) || lock;
+    next.phase[LINK_LOCKED]      = (voted.phase[LINK_LOCKED] && !retrain && !attempt_over) || lock;
 
     // forget the centring after a clock loss or a restart command
     if (!keep_taps)
@@ -483,7 +521,11 @@ module ingress_link_copy (
     // restart the count with every step
     // A step flagged as ending in a phase that has just been left restarts the count once more,
     // which only lengthens the new phase by a cycle, so the phase mask stays off this path.
-    if (recover || state.working.ending != '0 || restart || lock || retrain ||
+    // The order flags are still through the check, so the count's hold at a quick lock with an open
+    // order is flagged a cycle ahead.
+    work_next.hold_count = voted.quick && voted.ambiguous;
+    if (recover || state.working.ending != '0 || restart || retrain ||
+        (lock && !state.working.hold_count) ||
         (voted.phase[LINK_ALIGN] && voted.quick && link.aligned))
       next.count = '0;
   end
@@ -504,6 +546,7 @@ module ingress_link_copy (
       state.working.fail_pending   <= 1'b0;
       state.working.load           <= 1'b0;
       state.working.move           <= '0;
+      state.working.settle_armed   <= 1'b0;
     end
 `ifdef HQOS_UPSET
     if (upset)

@@ -120,6 +120,11 @@ package ingress_pkg;
     logic        order_capture;
     logic        centre_step;
     logic        settle_armed;
+    logic        order_open;
+    logic        quick_done;
+    logic        gap_count;
+    logic        hold_count;
+    logic        wait_open;
     logic [6:0]  tap_next;
     logic [3:0]  tap_match;
     logic [6:0]  run_step;
@@ -150,6 +155,8 @@ package ingress_pkg;
     logic [1:0]        position;
     logic              first_word;
     logic              accept;
+    logic              quick;
+    logic              order_open;
     logic [4:0]        events;
   } link_output_t;
 
@@ -157,7 +164,8 @@ package ingress_pkg;
     return {state.feedback.phase, state.feedback.best_start, state.feedback.arrival_order,
             state.working.load, state.working.move, state.feedback.select, state.feedback.frame,
             state.feedback.last_word, state.feedback.position, state.working.first_word,
-            state.feedback.accept, state.feedback.align_event,
+            state.feedback.accept, state.feedback.quick, state.working.order_open,
+            state.feedback.align_event,
             state.feedback.retrain_event, state.feedback.length_event, state.feedback.gap_event,
             state.feedback.crc_event};
   endfunction

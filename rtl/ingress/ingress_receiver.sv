@@ -188,6 +188,7 @@ module ingress_receiver #(
     .control_taps      (control_voted.best_start),
     .control_order     (control_voted.arrival_order),
     .control_locked    (control_voted.phase[LINK_LOCKED]),
+    .control_quick     (control_voted.quick),
     .control_frame     (control_voted.frame),
     .control_position  (control_voted.position),
     .control_first_word(control_voted.first_word),
@@ -243,7 +244,7 @@ module ingress_receiver #(
 
   always_ff @(posedge rx_clk) begin
     status_phase  <= phase_number;
-    status_locked <= control_voted.phase[LINK_LOCKED];
+    status_locked <= control_voted.phase[LINK_LOCKED] && !control_voted.order_open;
     status_taps   <= control_voted.best_start;
     status_select <= control_voted.select;
     status_events <= control_voted.events;

@@ -9,7 +9,6 @@
   int          train_packets [$];
   int          train_offsets [$];
   bit          order_released = 1'b0;
-  bit          relock_armed = 1'b0;
   longint      lock_word = 0;
   int          case_first;
   int          case_failed;

@@ -7,14 +7,15 @@ module ingress_tb;
   import ingress_pkg::*;
 
   // The link runs 150 ppm fast and core_clk 100 ppm slow, the worst case for the FIFO.
-  localparam real BIT_PS          = 2000.0 * (1.0 - 150.0e-6);
-  localparam real CORE_HALF_PS    = 5555.5556 * (1.0 + 100.0e-6);
-  localparam real REF_HALF_PS     = 20000.0 * (1.0 - 50.0e-6);
-  localparam real TIMEOUT_PS      = 20.0e9;
-  localparam real SKEW_TIMEOUT_PS = 80.0e9;
-  localparam real JITTER_PS       = 200.0;
-  localparam int  MAX_PACKETS     = 8192;
-  localparam int  MIN_PACKET      = 64;
+  localparam real BIT_PS            = 2000.0 * (1.0 - 150.0e-6);
+  localparam real CORE_HALF_PS      = 5555.5556 * (1.0 + 100.0e-6);
+  localparam real REF_HALF_PS       = 20000.0 * (1.0 - 50.0e-6);
+  localparam real TIMEOUT_PS        = 20.0e9;
+  localparam real SKEW_TIMEOUT_PS   = 80.0e9;
+  localparam real RELOCK_TIMEOUT_PS = 80.0e9;
+  localparam real JITTER_PS         = 200.0;
+  localparam int  MAX_PACKETS       = 8192;
+  localparam int  MIN_PACKET        = 64;
 
   wire [3:0] rx_lane;
 
@@ -121,6 +122,9 @@ module ingress_tb;
   logic [7:0] packet_byte1 [MAX_PACKETS];
   bit         packet_good [MAX_PACKETS];
   bit         packet_maybe [MAX_PACKETS];
+  bit         relock_armed = 1'b0;
+  bit         stray_packet = 1'b0;
+  int         stray_packets = 0;
   int         packet_count = 0;
   realtime    next_start = 0;
   longint     sent_good_bytes = 0;
@@ -268,20 +272,50 @@ module ingress_tb;
       $display("FAIL at %0.3f us: %s", $realtime / 1.0e6, message);
   endtask
 
+  function automatic bit header_matches(input int id);
+    return packet_terminal[id] == int'(ingress_beat.terminal) &&
+           packet_length[id] == int'(ingress_beat.length);
+  endfunction
+
   always @(posedge core_clk) begin
+    int skip;
     if (core_reset && ingress_valid)
       checker_fail("ingress_valid during core reset");
     if (ingress_valid) begin
       if (ingress_beat.start) begin
         if (current >= 0)
           checker_fail("start inside an open packet");
-        while (expected.size() != 0 && packet_maybe[expected[0]] &&
-               !(packet_terminal[expected[0]] == int'(ingress_beat.terminal) &&
-                 packet_length[expected[0]] == int'(ingress_beat.length))) begin
+        while (expected.size() != 0 && packet_maybe[expected[0]] && !header_matches(expected[0])) begin
           void'(expected.pop_front());
           lost_maybe++;
         end
-        if (expected.size() == 0) begin
+
+        // Skip the frames ahead of one whose header matches, so that a lost frame is reported as
+        // lost and does not shift every later comparison. Until the lock that follows an armed
+        // disruption, a frame that passes its CRC can arrive before the lock shows, so the frames
+        // it skips may be lost, and a frame taken in a wrong lane order can arrive as a bad packet
+        // that matches no frame sent.
+        skip = 0;
+        if (expected.size() != 0 && !header_matches(expected[0])) begin
+          for (int i = 1; i < expected.size() && skip == 0; i++)
+            if (header_matches(expected[i]))
+              skip = i;
+          stray_packet = relock_armed && skip == 0;
+        end
+        if (expected.size() == 0)
+          stray_packet = relock_armed;
+        repeat (skip) begin
+          if (packet_maybe[expected[0]] || relock_armed) begin
+            packet_maybe[expected[0]] = 1'b1;
+            lost_maybe++;
+          end else begin
+            checker_fail($sformatf("packet %0d lost", expected[0]));
+          end
+          void'(expected.pop_front());
+        end
+        if (stray_packet) begin
+          stray_packets++;
+        end else if (expected.size() == 0) begin
           checker_fail("packet start with nothing expected");
         end else begin
           current = expected.pop_front();
@@ -296,8 +330,14 @@ module ingress_tb;
             checker_fail($sformatf("packet %0d class %0d, expected %0d", current,
                                    ingress_beat.class_id, packet_class[current]));
         end
-      end else if (current < 0) begin
+      end else if (current < 0 && !stray_packet) begin
         checker_fail("beat outside a packet");
+      end
+
+      if (stray_packet && ingress_beat.finish) begin
+        if (ingress_beat.good)
+          checker_fail("a packet that matches no frame sent delivered as good");
+        stray_packet = 1'b0;
       end
 
       if (current >= 0) begin
@@ -691,11 +731,14 @@ module ingress_tb;
     check(checker_errors == 0, $sformatf("%0d beat checker errors", checker_errors));
     $display("%0d packets sent, %0d good and %0d bad received, %0d lost in disruptions",
              packet_count, received_good, received_bad, lost_maybe);
+    if (stray_packets != 0)
+      $display("%0d bad packets that match no frame sent arrived before a relock", stray_packets);
     $display("%0d passed, %0d failed", passed, failed);
     $finish;
   endtask
 
   `include "ingress_order.svh"
+  `include "ingress_relock.svh"
 
   // --------------------------------------------------------------- run
 
@@ -717,10 +760,15 @@ module ingress_tb;
       check(~crc == 32'hF7B1CF97, "CRC of the framing example");
     end
 
-    // The lane order cases release the resets themselves, because the first one needs a power-up
-    // under its own link conditions.
+    // The lane order and relock cases release the resets themselves, because the first one needs a
+    // power-up under its own link conditions.
     if ($test$plusargs("lane_order")) begin
       lane_order_cases();
+      finish_run();
+    end
+    if ($test$plusargs("relock")) begin
+      time_limit = RELOCK_TIMEOUT_PS;
+      relock_cases();
       finish_run();
     end
 

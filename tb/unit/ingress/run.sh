@@ -37,9 +37,9 @@ echo "unit: verilator build"
 verilator --binary --timing --no-sched-zero-delay --timescale 1ps/1fs -Wno-fatal -Wno-lint -Wno-style \
   -Itb/unit/ingress --top-module ingress_tb -O2 $tb_files --Mdir "$out/verilator" -o ingress_tb > "$out/verilator_build.log" 2>&1
 
-# Start the lane skew and lane order scenarios beside the upset build and the other two runs, which
-# together take about as long as the lane skew scenario, and end them if the script stops before
-# collecting them.
+# Start the lane skew, lane order and relock scenarios beside the upset build and the other two
+# runs, which together take about as long as the lane skew scenario, and end them if the script
+# stops before collecting them.
 echo "unit: verilator run of the lane skew scenario, in the background"
 timeout 1200 "$out/verilator/ingress_tb" +lane_skew > "$out/ingress_tb_skew.log" 2>&1 &
 skew_pid=$!
@@ -47,7 +47,11 @@ skew_pid=$!
 echo "unit: verilator run of the lane order scenario, in the background"
 timeout 600 "$out/verilator/ingress_tb" +lane_order > "$out/ingress_tb_order.log" 2>&1 &
 order_pid=$!
-trap 'kill "$skew_pid" "$order_pid" 2> /dev/null || true' EXIT
+
+echo "unit: verilator run of the relock scenario, in the background"
+timeout 900 "$out/verilator/ingress_tb" +relock +relock_rounds=12 > "$out/ingress_tb_relock.log" 2>&1 &
+relock_pid=$!
+trap 'kill "$skew_pid" "$order_pid" "$relock_pid" 2> /dev/null || true' EXIT
 
 verilator --binary --timing --no-sched-zero-delay --timescale 1ps/1fs -Wno-fatal -Wno-lint -Wno-style \
   -DHQOS_UPSET -Itb/unit/ingress --top-module ingress_tb -O2 $tb_files --Mdir "$out/verilator_upset" -o ingress_tb \
@@ -67,6 +71,11 @@ echo "unit: waiting for the lane order scenario"
 wait "$order_pid" || failures=$((failures + 1))
 cat "$out/ingress_tb_order.log"
 check_log "$out/ingress_tb_order.log" || failures=$((failures + 1))
+
+echo "unit: waiting for the relock scenario"
+wait "$relock_pid" || failures=$((failures + 1))
+cat "$out/ingress_tb_relock.log"
+check_log "$out/ingress_tb_relock.log" || failures=$((failures + 1))
 
 echo "unit: waiting for the lane skew scenario"
 wait "$skew_pid" || failures=$((failures + 1))

@@ -288,3 +288,56 @@ outside what that comparison sees. The worst core_clk path of c91b9c4 is the rea
 syndrome (seed 2). `buffer_c91b9c4_seed2.png` shows seed 2: copy A red, copy B green, copy C blue,
 other logic grey. core_clk still misses 120 MHz. No hold figure is reported out of context, the copy
 check was run on the synthesized netlist only (passed), and the single-upset campaign was not run.
+
+## Seventh round: ingress receiver after the relock repairs
+
+The ingress receiver was run with the options of the third round (`OOC_CLOCKS="rx_clk=167
+core_clk=120"`, seeds 1 to 4) after each step of the relock repairs of 390dcdd: the deskew taken
+from A/B pairs in five nibbles, a quick lock that waits for an open lane order inside its attempt,
+and the confirmation of the deskew in two gaps. Each run after the first was made after a repair
+of the worst path of a seed that had failed, or after a functional step (the gap confirmation).
+
+| RTL | LUT cells | FF | rx_clk per seed (MHz) | core_clk per seed (MHz) | Verdict |
+|---|---|---|---|---|---|
+| 8646858 (fifth round) | 4,608 | 2,380 | 180.41, 182.55, 172.65, 173.76 | 156.47, 127.53, 131.70, 144.18 | met |
+| first step | 4,948 | 2,531 | 161.58, 149.68, 155.71, 155.81 | 161.47, 155.45, 137.93, 143.10 | rx missed on all seeds |
+| pair search in stages | 4,962 | | 173.91, 176.55, 175.47, 152.95 | 134.57, 138.58, 138.16, 142.65 | rx missed on seed 4 |
+| gap count flagged ahead | 4,970 | | 171.82, 170.65, 165.26, 174.03 | 146.26, 142.65, 140.57, 136.72 | rx missed on seed 3 |
+| count hold flagged ahead | 4,971 | | 152.93, 163.75, 166.50, 167.62 | 136.48, 132.24, 137.63, 152.18 | rx missed on seeds 1 to 3 |
+| nibble comparisons unregistered | 4,963 | 2,564 | 171.91, 177.43, 171.97, 178.32 | 138.47, 150.65, 156.69, 137.99 | met |
+| gap confirmation added | 4,988 | | 169.49, 177.84, 153.87, 178.89 | 149.93, 133.76, 142.67, 138.43 | rx missed on seed 3 |
+| settle armed ahead | 4,978 | | 168.92, 175.75, 184.26, 168.10 | 140.94, 154.25, 144.74, 145.90 | met, seeds 1 and 4 within 1.2% |
+| wait flagged ahead | 4,989 | 2,599 | 172.59, 185.08, 156.45, 168.10 | 145.07, 153.68, 138.14, 145.73 | rx missed on seed 3 |
+| 390dcdd (header enable ahead) | 4,976 | 2,597 | 178.38, 179.02, 173.94, 181.98 | 139.10, 163.35, 144.18, 145.56 | met |
+
+```
+ERROR: Max frequency for clock   'rx_clk': 149.68 MHz (FAIL at 167.00 MHz)      first step, seed 2
+Info: Max frequency for clock   'rx_clk': 173.94 MHz (PASS at 167.00 MHz)      390dcdd, seed 3
+Info: 1.12 ns logic, 4.63 ns routing
+```
+
+In the first step the lowest A/B pair of each lane was found by one priority chain over 13
+positions, seven LUT levels from the pair flags to the position register (seed 3), and the wait
+for an open order put the quiet count's full flag on the count's synchronous reset (seed 1). The
+repairs:
+
+* The pair flags are registered, then the lowest pair of each group of four positions, then the
+  lowest group. The nibble comparisons feed the pair flags directly instead of 136 registers of
+  their own, and that run met on every seed.
+* The end of the wait, the count's hold at a quick lock with an open order and whether the count
+  follows the gap words are registered a cycle ahead, from values that cannot change in that cycle.
+* The settle is armed a cycle ahead with the lock and the open order, which only a retrain or a
+  frame that passes its CRC can end in that cycle, so the vote of the order flag is off the lane
+  select (seed 3 of the confirmation step, 1.85 ns on one net).
+* Whether the quick lock still waits in the next cycle is flagged a cycle ahead, with the quiet
+  count's step to 1,040 decoded from its bits (seeds 1 and 4, five LUT levels into the attempt
+  count).
+* The data path decodes the header entry's enable a cycle ahead; the staging register's multiplexer
+  had the frame state, the lock, the accept flag and the FIFO hold in front of it (seeds 3 and 4,
+  up to 2.30 ns on the hold net).
+
+The worst rx_clk path of 390dcdd (seed 3) still runs from the FIFO reset register through the hold
+of a packet end to the staging register, and its worst core_clk path (seed 1) through the counter
+RAM's adder. The seeds spread by up to 30 MHz for small changes, as in the fifth round.
+`ingress_390dcdd_seed3.png` shows seed 3: copy A red, copy B green, copy C blue, other logic grey.
+The copy check was not run on these placements, and no hold figure is reported out of context.

@@ -189,12 +189,12 @@ A retrain or a reset that keeps the taps takes the order last taken for such a
 pair, and the order stays open. The link then frames packets and delivers
 those that pass their CRC, but reads locked only once a frame has passed its
 CRC in that order or 1,040 training words have passed, so that the next start
-of frame settles it. If neither happens
-within the 4,096 cycles that the attempt has for its check (see below), the
-next attempt takes the other order. A frame that starts in a wrong order is
-therefore lost only before the link reads locked. A retrain after a lock in
-which no frame passed its CRC takes the other order too. Full training forgets
-the order and starts again from the lowest-numbered lane.
+of frame settles it. If neither happens within the 4,096 cycles that the
+attempt has for its check (see below), the next attempt takes the other order.
+A frame that starts in a wrong order is therefore lost only before the link
+reads locked. A retrain after a lock in which no frame passed its CRC takes
+the other order too. Full training forgets the order and starts again from the
+lowest-numbered lane.
 
 Framing runs four words behind the training checks to leave time for the
 swap. The deskewed words must alternate A and B for 64 cycles before framing
@@ -208,32 +208,32 @@ of that length.
 A retrain keeps the taps, because it must work while frames flow. A failure is
 a frame with a bad CRC, a gap between frames that holds a word other than a
 training word or the start of frame, and each 34th such word of one gap (the
-34th, the 68th and so on, so the eighth failure falls on the 238th).
-A good frame clears the count, and the eighth failure starts the retrain in
-the next cycle. The receiver then takes the deskew once every lane shows an A
-nibble next to a B nibble and the lanes give the same deskew in two cycles
-running, in two separate gaps between frames or for 8 cycles in one. It looks
-for these pairs in the five newest nibbles of each lane, which hold the pair
-of a lane almost a word later than the others in two cycles, so pairs of idle
-words between frames are enough. A single gap is not, because frame data next
-to it can form a pair of its own on one lane. It locks as soon
-as it has seen 4 exact pairs of training words (A then B, or B then A), and
-where a lane order is open, once the order is settled as given above. Both
-must happen within 4,096 cycles (33 µs) of the deskew. Data can show a false
-pair, and a lane then taken a word late still shows single training words by
-chance, so single words are not counted. After 4 such attempts, or if no
-deskew is seen within 4,096 cycles, full training follows. The gaps between
-frames must therefore hold pairs of idle words, which the payload limit of
-1.6 Gb/s leaves on average (2.6 idle words a frame at 65 bytes). While an
-attempt waits for its order to settle, failures count as above, except the
-34th words of a gap. In the unit testbench the link is back in lock 2.0 µs
-after the eighth bad frame, and 2.8 µs after a lane slips by one bit under full
-64-byte traffic.
+34th, the 68th and so on, so the eighth failure falls on the 238th). A good
+frame clears the count, and the eighth failure starts the retrain in the next
+cycle. The receiver then takes the deskew once every lane shows an A nibble
+next to a B nibble and the lanes give the same deskew in two cycles running,
+in two separate gaps between frames or for 8 cycles in one. It looks for these
+pairs in the five newest nibbles of each lane, which hold the pair of a lane
+almost a word later than the others in two cycles, so pairs of idle words
+between frames are enough. A single gap is not, because frame data next to it
+can form a pair of its own on one lane. It locks as soon as it has seen 4
+exact pairs of training words (A then B, or B then A), and where a lane order
+is open, once the order is settled as given above. Both must happen within
+4,096 cycles (33 µs) of the deskew. Data can show a false pair, and a lane
+then taken a word late still shows single training words by chance, so single
+words are not counted. After 4 such attempts, or if no deskew is seen within
+4,096 cycles, full training follows. The gaps between frames must therefore
+hold pairs of idle words, which the payload limit of 1.6 Gb/s leaves on
+average (2.6 idle words a frame at 65 bytes). While an attempt waits for its
+order to settle, failures count as above, except the 34th words of a gap. In
+the unit testbench the link is back in lock 2.0 µs after the eighth bad frame,
+and 2.8 µs after a lane slips by one bit under full 64-byte traffic.
 
 A core, PLL, board or host rx reset keeps the taps and takes the same quick
-realignment, so the link is locked again about 6 µs after the reset ends in the
-top-level cases (6.0 µs after a core or PLL reset, 5.6 µs after an rx reset and
-5.4 µs after a board reset).
+realignment. In the relock run of the unit testbench the link is locked again
+6.0 to 12.3 µs after the end of an rx reset where no lane order is open or the
+order kept is right, and 40.4 to 45.0 µs after it where the order kept is
+wrong, which costs one attempt.
 
 .. list-table::
    :header-rows: 1

@@ -59,10 +59,10 @@ Figures name the commit of the RTL they were measured on.
 | Whole-design size | 93,181 LUT cells of 83,640 (111%), 43,189 flip-flops and 138 EBRs, does not fit (commit 390dcdd) | `make pack`, breakdown in `runs/area/README.md` |
 | Whole-design place and route | not possible, the design does not fit | |
 | Top-level testbench | 45 of 45 short cases pass (commit 390dcdd), among them every beam at 200 Mb/s from a backlog within 0.28% at 64 bytes and 0.46% at 65 bytes (line_rate_200_64, line_rate_200_65) | `tb/top/README.rst` |
-| Full-length cases | 6 of 6 pass (commit c91b9c4, and alike on 8646858): every beam at 200 Mb/s from a backlog within 0.013% at 64 and at 65 bytes, the 64- and 65-byte line-rate cases within 0.052%, mixed_long within 0.587% of 120 Mb/s | `runs/release/README.md` |
-| Netlist smoke test | passes on the synthesized netlist of commit c91b9c4 and fails on its copy with beam_data[3] stuck low | `tb/top/README.rst`, `runs/release/README.md` |
-| Four-state run | no unknown control output after reset in 2,200 samples (Icarus, commit c91b9c4) | `make -C tb/top fourstate` |
-| Line coverage | 93.3% of 4,204 RTL lines against 90% over the 45 short cases (commit c91b9c4) | `make -C tb/top coverage`, `runs/release/README.md` |
+| Full-length cases | 6 of 6 pass (commit 390dcdd, and alike on c91b9c4): every beam at 200 Mb/s from a backlog within 0.013% at 64 and at 65 bytes, the 64- and 65-byte line-rate cases within 0.052%, mixed_long within 0.587% of 120 Mb/s | `runs/release/README.md` |
+| Netlist smoke test | passes on the synthesized netlist of commit 390dcdd and fails on its copy with beam_data[3] stuck low | `tb/top/README.rst`, `runs/release/README.md` |
+| Four-state run | no unknown control output after reset in 2,200 samples (Icarus, commit 390dcdd) | `make -C tb/top fourstate` |
+| Line coverage | 93.3% of 4,258 RTL lines against 90% over the 45 short cases (commit 390dcdd) | `make -C tb/top coverage`, `runs/release/README.md` |
 
 ## Known issues
 
@@ -74,7 +74,7 @@ Each item gives its reason. The checks that fail in `make test` are also listed 
 4. **Ingress training time:** full training needs 295.7 us of idle words after a restart, 4 us inside the 300 us the router must send.
 5. **CI time depends on the engine and buffer benches.** A dry run of `.ci/run` in a fresh clone of commit 24f9118 with an empty HOME and a minimal PATH exited 0 after 721 s (12 min 1 s), with pack as the only known miss. The engine group bench (671 s) and the buffer bench (593 s, its Verilator and Icarus runs side by side) are the longest checks, then whole-design synthesis with pack (500 s), the host bench (436 s), the ingress bench (381 s, its lane skew and lane order runs beside its other runs) and the short top-level cases (256 s).
 6. **The engine group's unit testbench checks enqueue backlog, not latency.** With the whole ingress on one beam while the other three run at 200 Mb/s, up to 6 offered enqueues of that beam wait (at most 16 allowed, the capacity of the dispatcher's FIFO and its output stage), because each beam holds one enqueue and takes none while its own decision runs; the specification gives no per-enqueue latency. The bench drives enqueues faster than the real dispatcher, which offers one descriptor every 8 cycles at most. Its case with a double error injected into a queue record 100 cycles after its enqueue starts its drain 40 cycles after the flip, because host accesses aligned to the cycle count let a decision's read, modify and write of that record overwrite the flipped bits unreported; such an upset inside a read, modify and write is lost without a report, though no state is lost.
-7. **Line coverage was measured over the short cases only.** 93.3% of the RTL's lines over the 45 short cases (commit c91b9c4); the full-length cases were not run with coverage, and the lines of the units not yet built do not exist to be counted.
+7. **Line coverage was measured over the short cases only.** 93.3% of the RTL's lines over the 45 short cases (commit 390dcdd); the full-length cases were not run with coverage, and the lines of the units not yet built do not exist to be counted.
 8. **The engine group departs from the design review in two places.** The active-group summary and the beam shaper tokens sit in each copy's LUT-RAM context, voted on read, rather than in voted flip-flops (review finding DR-27), and the upset hooks reach only the group's voted state, not the context RAM or the working registers. Its cycle budget misses the 183-cycle link bound by 1.1 cycles and, with remap steps and the later peak-rate shaper added, reaches 202.5 of 196 cycles at 230.
 9. **Units not built:** the remap engine (no terminal or group can move yet), the RAM scrubber (every scrub request is tied low, so no scrub pass and no cell audit runs), the per-terminal statistics, the DTR temperature monitor, and the golden and flight flash images. The single-upset campaign is not built.
 10. **The copy check needs a repair step that nextpnr should not need.** nextpnr's refinement placer pushes copy cells out of their rectangles (up to 148 on one engine seed), so `flow/copy_repair.py` moves them back before routing, which cost up to 5 MHz in one dispatcher run. Carry and LUT RAM cells cannot be moved by it, and the carry cells that the packer adds are not constrained. The check matches voter inputs by function, not by name, so a vote over mismatched bits of the three copies would pass. It has not run on a whole-design placement.

@@ -137,3 +137,24 @@ netlist: smoke fails with packets of beam 3 lost, as it must
 ```
 
 The smoke case passes on the netlist of c91b9c4 and fails on its copy with beam_data[3] stuck low.
+
+## Run on the RTL of 390dcdd
+
+After the ingress relock repairs, the six full-length cases were run on the top-level testbench of
+the same tree (`make -C tb/top release`, six cases side by side, beside other runs), followed by line
+coverage over the 45 short cases on its coverage build, and the four-state run. All six cases and all
+45 coverage runs pass, with the same worst beam errors as on c91b9c4 (0.013%, 0.013%, 0.052%, 0.023%
+and 0.587%, beam 0 of mixed_long at 119.295 of 120 Mb/s), and fill_store again sent 48,438 packets and
+admitted and delivered 47,790 (1,688 s). No top-level case resets or retrains a link whose lane order
+is open, so the wait for the order after a quick lock is not reached there; the coverage figure counts
+the new lines over the same short cases.
+
+```
+coverage: 3971 of 4258 RTL lines, 93.3% (target 90%)
+fourstate: 2200 samples, 0 with an unknown control output
+netlist: smoke fails with packets of beam 3 lost, as it must
+```
+
+The netlist smoke test (`make netlist`, about 45 minutes beside the other runs) passed on the
+whole-design synthesis of 390dcdd (332 s) and failed, as it must, on its copy with beam_data[3] stuck
+low (37 failures, packets of beam 3 lost).

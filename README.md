@@ -49,7 +49,7 @@ Figures name the commit of the RTL they were measured on.
 | Reference model | 35 unit tests pass | `model/` |
 | Murphi models of the remap protocol | pass, 7 runs and 15 counterexample runs, including one sequencer serving the source and target beams of a move | `runs/murphi/README.md` |
 | Pin plan | 185 pins placed, pin check passes and rejects two bad inputs | `doc/pin_plan.rst` |
-| Unit testbenches | engine group, buffer, ingress, framer and host pass (commit 390dcdd, `make test`; the engine group's bench checks backlog, known issue 6); the ingress bench's relock run passes 5,198 checks over 78 relocks | `tb/unit/` |
+| Unit testbenches | engine group, buffer, ingress, framer and host pass (commit 390dcdd, `make test`; the engine group's bench checks backlog, known issue 6); the ingress bench's relock run passes 5,198 checks over 75 relocks after an rx reset and one after a retrain | `tb/unit/` |
 | Planted bugs | 4 of 4 caught | `tests/cases/planted_bugs.tsv` |
 | Copy check | conclusive on out-of-context placements with the pre-route repair; its self-test passes and fails on each of eight bad inputs | `runs/ooc/README.md`, third round |
 | Dispatcher, host interface, framer timing | met out of context a third above their clocks (commits 932ffdf, ba7e9c7) | `runs/ooc/README.md` |
@@ -72,7 +72,7 @@ Each item gives its reason. The checks that fail in `make test` are also listed 
 2. **No whole-design place and route has run**, because the design does not fit. There is therefore no whole-design placement picture, Fmax or hold figure per clock, routed clock-crossing delay, whole-design copy check of the placement, or bitstream. The floorplan's zones are not yet drawn for the present unit sizes: on the netlist of f2aafa3 its pre-place step reports that the buffer's copies need 105 columns of the buffer zone's 98, so the zones must be redrawn once the engine groups shrink.
 3. **The engine group and the buffer manager miss their clocks out of context.** The engine group never routed (heap placement estimate 44 to 47 MHz against 120 MHz, router2 left about 3,800 overused wires after 25 minutes), because each copy computes every field of its working records in one next-state function. The buffer core reaches 95.7 and 95.1 MHz against 120 MHz without copy regions (sram_clk now meets 177 MHz on both seeds, commit c91b9c4); its worst core paths run through the read copies' state and the read context RAM's syndrome, 78 to 84% routing. With its copies in regions the static placer failed to legalise three times in four and the core clock fell by about 17 MHz.
 4. **Ingress training time:** full training needs 295.7 us of idle words after a restart, 4 us inside the 300 us the router must send.
-5. **CI time depends on the engine and buffer benches.** A dry run of `.ci/run` in a fresh clone of commit 24f9118 with an empty HOME and a minimal PATH exited 0 after 721 s (12 min 1 s), with pack as the only known miss. The engine group bench (671 s) and the buffer bench (593 s, its Verilator and Icarus runs side by side) are the longest checks, then whole-design synthesis with pack (500 s), the host bench (436 s), the ingress bench (381 s, its lane skew and lane order runs beside its other runs) and the short top-level cases (256 s).
+5. **CI time depends on the engine and buffer benches.** A dry run of `.ci/run` in a fresh clone of commit d5a3f52 with an empty HOME and a minimal PATH exited 0 after 673 s (11 min 13 s), with pack as the only known miss. The engine group bench (535 s), whole-design synthesis with pack (501 s) and the buffer bench (485 s, its Verilator and Icarus runs side by side) are the longest checks, then the ingress bench (400 s, its lane skew, lane order and relock runs beside its other runs), the host bench (347 s) and the short top-level cases (226 s).
 6. **The engine group's unit testbench checks enqueue backlog, not latency.** With the whole ingress on one beam while the other three run at 200 Mb/s, up to 6 offered enqueues of that beam wait (at most 16 allowed, the capacity of the dispatcher's FIFO and its output stage), because each beam holds one enqueue and takes none while its own decision runs; the specification gives no per-enqueue latency. The bench drives enqueues faster than the real dispatcher, which offers one descriptor every 8 cycles at most. Its case with a double error injected into a queue record 100 cycles after its enqueue starts its drain 40 cycles after the flip, because host accesses aligned to the cycle count let a decision's read, modify and write of that record overwrite the flipped bits unreported; such an upset inside a read, modify and write is lost without a report, though no state is lost.
 7. **Line coverage was measured over the short cases only.** 93.3% of the RTL's lines over the 45 short cases (commit 390dcdd); the full-length cases were not run with coverage, and the lines of the units not yet built do not exist to be counted.
 8. **The engine group departs from the design review in two places.** The active-group summary and the beam shaper tokens sit in each copy's LUT-RAM context, voted on read, rather than in voted flip-flops (review finding DR-27), and the upset hooks reach only the group's voted state, not the context RAM or the working registers. Its cycle budget misses the 183-cycle link bound by 1.1 cycles and, with remap steps and the later peak-rate shaper added, reaches 202.5 of 196 cycles at 230.

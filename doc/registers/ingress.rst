@@ -230,10 +230,10 @@ the unit testbench the link is back in lock 2.0 µs after the eighth bad frame,
 and 2.8 µs after a lane slips by one bit under full 64-byte traffic.
 
 A core, PLL, board or host rx reset keeps the taps and takes the same quick
-realignment. In the relock run of the unit testbench the link is locked again
-6.0 to 12.3 µs after the end of an rx reset where no lane order is open or the
-order kept is right, and 40.4 to 45.0 µs after it where the order kept is
-wrong, which costs one attempt.
+realignment. In the relock run of the unit testbench and its repeats with 24
+seeds, the link is locked again 6.0 to 12.3 µs after the end of an rx reset
+where no lane order is open or the order kept is right, and 39.6 to 46.9 µs
+after it where the order kept is wrong, which costs one attempt.
 
 .. list-table::
    :header-rows: 1

@@ -81,7 +81,7 @@ Each item gives its reason. The checks that fail in `make test` are also listed 
 11. **Exposures beyond the specification's list:** between the ingress CRC check and the SRAM check bits (the ingress datapath registers, the 16-entry ingress FIFO, the output-stage beats and the buffer staging RAM) and in the framer data FIFO and its nibble shifter, an upset corrupts one packet that still leaves with a good CRC and is not counted. Carrying the received CRC to a second check before SECDED encoding, and parity on the framer FIFO words, would close them; both change interfaces and need review. The framer's frame-error flag, its core-side host job registers and the buffer's counters are single.
 12. **Terminal DRR keeps a waiting terminal's turn, so a beam can idle.** A current terminal whose queues all wait for their link return keeps its turn and its group leaves the choice, so a beam whose only active group waits sends nothing until the return arrives (in the engine bench, 400 decisions took 72,216 cycles instead of 40,836 with a 150-cycle link delay; four beams of one group at 200 Mb/s stayed within 0.7% of their rate at top level). No case checks the turn end that a flush of the current terminal's last queue causes. A host write of IN_USE 0 to a group's current terminal does not clear the group's current terminal in the RTL, while the reference model clears it.
 13. **Cells leak until a core reset** behind a failed link return (the queue is flushed but its cells stay charged) and when a dispatcher FIFO word fails its check. The audit would show them once the scrubber exists. A packet cut by a failed link gives its unwritten FIFO room back through its drop marker, which the framer skips at about 4 tx cycles a word (up to 13 us for a long packet); a double error in the bookkeeping FIFO entry or the read-context row that carries the count can still leave FIFO_WORDS unbalanced.
-14. **Ingress limits:** a retrain or a realignment after a reset needs pairs of idle words in two separate gaps between frames, so with fewer idle words than the relock run sends (two to four, more where 1.6 Gb/s needs it) it can take longer than the 6.0 to 12.3 us measured there. A lane pair about one word apart whose order the sweep does not show, and whose centred taps lie within 24 taps, is locked in a provisional order and settled at the first start of frame after full training, so a link that has carried only training words may report locked in the wrong order (harmless, since training words read the same either way). That start of frame settles the order only because the interface has the router send idle words, not frames, when full training ends. After a reset that keeps the taps, a retrain, or a full-training lock with fewer than 32 training words in both orders ahead of it, the link frames packets but reads locked only once a frame passes its CRC or 1,040 training words pass, and a wrong kept order costs one attempt of up to 8,192 rx_clk cycles: in the relock run of the ingress unit bench the link locked 40.4 to 45.0 us after the end of an rx reset where the kept order was wrong, and 6.0 to 12.3 us otherwise (commit 390dcdd, seeds 1 to 12). Frames that start before the lock are lost in the wrong order, and one of them can be counted as a CRC error (4 of 108 rx-reset relocks in a sweep of seeds 1 to 12). By reasoning, not seen in any run: frame content with four exact pairs of training words can end a quick check inside a frame, so that the framer hunts in that frame's content; content that embeds a whole frame with a good CRC-32 in the other lane order would settle that order; a single upset in the data path's order flags in the cycle of the deciding start of frame can settle the wrong order, which lasts until the retrain it causes (eight bad frames); a lane whose sweep holds only one of its edges is centred on a cut eye, up to about 8 taps from the middle of its bit. The unit bench models jitter as a random level held across a zone with hard edges, not as a distribution with tails. A clock loss that starts and ends inside a core, PLL, board or rx reset is not seen. The top-level harness excuses frames for 20 us after an rx or core reset, so no top-level case runs a lane pair one word apart through a reset.
+14. **Ingress limits:** a retrain or a realignment after a reset needs pairs of idle words in two separate gaps between frames, so with fewer idle words than the relock run sends (two to four, more where 1.6 Gb/s needs it) it can take longer than the 6.0 to 12.3 us measured there. A lane pair about one word apart whose order the sweep does not show, and whose centred taps lie within 24 taps, is locked in a provisional order and settled at the first start of frame after full training, so a link that has carried only training words may report locked in the wrong order (harmless, since training words read the same either way). That start of frame settles the order only because the interface has the router send idle words, not frames, when full training ends. After a reset that keeps the taps, a retrain, or a full-training lock with fewer than 32 training words in both orders ahead of it, the link frames packets but reads locked only once a frame passes its CRC or 1,040 training words pass, and a wrong kept order costs one attempt of up to 8,192 rx_clk cycles: in the relock run of the ingress unit bench and its repeats with seeds 1 to 24 the link locked 39.6 to 46.9 us after the end of an rx reset where the kept order was wrong (432 relocks), and 6.0 to 12.3 us otherwise (commit 390dcdd). Frames that start before the lock are lost in the wrong order, and one of them can be counted as a CRC error (15 of 507 rx-reset relocks in those runs). By reasoning, not seen in any run: frame content with four exact pairs of training words can end a quick check inside a frame, so that the framer hunts in that frame's content; content that embeds a whole frame with a good CRC-32 in the other lane order would settle that order; a single upset in the data path's order flags in the cycle of the deciding start of frame can settle the wrong order, which lasts until the retrain it causes (eight bad frames); a lane whose sweep holds only one of its edges is centred on a cut eye, up to about 8 taps from the middle of its bit. The unit bench models jitter as a random level held across a zone with hard edges, not as a distribution with tails. A clock loss that starts and ends inside a core, PLL, board or rx reset is not seen. The top-level harness excuses frames for 20 us after an rx or core reset, so no top-level case runs a lane pair one word apart through a reset.
 15. **Buffer limits:** a frame whose start beat arrives while the previous admission is still open (up to 17 cycles) is refused, which leaves about 11 cycles of margin at 64 bytes; the event counters can undercount a burst of more than 3 events of one kind within about 12 cycles; a double error in a read-context row is counted but the step goes ahead with the row as read.
 16. **Scrub exceptions:** the dispatcher's engine FIFO RAM has no scrub slot, and the host error log scrubs itself at a fixed pace with a push cancelling the write-back.
 17. **The cut-frame charge rests on two timing assumptions.** The framer charges a cut frame what a modulator decoding the pins takes, and for a flush it assumes that the gearing reset lands in the flush's first tx cycle, as the reset sequencer delivers them (a flush without the gearing reset gave 70 wrong charges in 143 cuts of an experiment bench). It counts the last nibble before a flush as received because all four of its bits were on the pins; a modulator that needs the next rising edge to complete a nibble would disagree at that one position. The framer met tx_clk at 130.12 and 129.23 MHz against 100 MHz out of context on seeds 1 and 2 with the new charge, run before the FIFO room change of the same commit (aaac724) was merged.

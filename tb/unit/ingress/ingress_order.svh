@@ -234,6 +234,14 @@
                checker_errors - case_errors);
   endtask
 
+  // drop the excused frames at the head of the expected queue
+  task automatic forget_excused();
+    while (expected.size() != 0 && packet_maybe[expected[0]]) begin
+      void'(expected.pop_front());
+      lost_maybe++;
+    end
+  endtask
+
   // ------------------------------------------------------- link control
 
   // wait up to limit_us for link_up to reach level
@@ -279,10 +287,7 @@
     check(locked, {label, ": locked within 1 ms"});
 
     // forget the frames that the restart cut, so that a case does not inherit them
-    while (expected.size() != 0 && packet_maybe[expected[0]]) begin
-      void'(expected.pop_front());
-      lost_maybe++;
-    end
+    forget_excused();
     host_read(REGISTER_LANE_TAPS, taps);
     host_read(REGISTER_LANE_SELECT, select);
     $display("%s: locked after %0.1f us, lane taps %08h, lane select %08h", label,

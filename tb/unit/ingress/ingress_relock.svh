@@ -169,10 +169,7 @@
     relock_label = "";
 
     // forget the excused frames that never came out
-    while (expected.size() != 0 && packet_maybe[expected[0]]) begin
-      void'(expected.pop_front());
-      lost_maybe++;
-    end
+    forget_excused();
 
     // print the counters and the right order
     host_read(REGISTER_CRC_ERRORS, crc);
